@@ -1,0 +1,310 @@
+Downdrafter-MCI plan
+====================
+
+``mci`` is the motion-compensated frame interpolator of a 1366x768 frame-rate converter. For every output line it fetches the previous and the next input frame along the block vectors of a motion estimator, interpolates both at a programmed temporal phase, judges how far the result can be trusted, and cross-fades it with a plain blend of the two co-located pixels. It produces one 8-bit 4:2:2 pixel per cycle at 115 MHz, against the panel's 75.4 MHz pixel rate, with a fixed latency of 27 cycles from the line-start strobe.
+
+The block is hardened on its own in IHP SG13G2, with 12 row macros of 512x64, 4 vector macros of 256x32 and about 31,000 standard cells. The ports, registers and all behaviour seen from outside are in the interface note. This plan gives the arithmetic, the structure, the timing budgets, the floorplan and the power plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Line control
+     - ``mci_line_ctrl``
+     - accepts strobes, counts lines, keeps each macro's row and readable state, starts preload and refill
+   * - Stream receiver (x3)
+     - ``mci_stream_rx``
+     - framing of one stream (Wait, Hunt, Receive), write address and row completion
+   * - Row fetcher (x2)
+     - ``mci_row_fetch``
+     - six row macros of one frame, write path, read registers, word buffers of the three requesters
+   * - Read scheduler (x2)
+     - ``mci_row_sched``
+     - per macro and cycle, picks one word from the registered requests
+   * - Vector store
+     - ``mci_vec_store``
+     - four vector macros, fill, the 3x3 vector window, the vector of each block and its spread
+   * - Position
+     - ``mci_position``
+     - phase scaling, footprint offsets, word requests and availability of both frames
+   * - Bilinear (x2)
+     - ``mci_bilinear``
+     - aligns the four footprint pixels of each row and interpolates Y and same-type chroma
+   * - Match
+     - ``mci_match``
+     - luma difference of the two compensated frames over five pixels
+   * - Pattern detector
+     - ``mci_pattern``
+     - ``PERIOD_COUNT`` candidate periods on co-located luma ahead of the output
+   * - Confidence
+     - ``mci_confidence``
+     - weighs match and block error against the vector spread, forced to 0 by the detector
+   * - Blend
+     - ``mci_blend``
+     - co-located blend and the final cross-fade, output register
+   * - Registers
+     - ``mci_apb_regs``
+     - APB slave, shadow configuration, status copy
+   * - Configuration transfer
+     - ``mci_cfg_cdc``
+     - four-phase handshake ``pclk`` to ``clk`` for the configuration, and ``clk`` to ``pclk`` for status
+   * - Wrappers
+     - ``mci_sram_row``, ``mci_sram_vec``, ``mci_clock_gate``, ``mci_sync``, ``mci_reset_sync``
+     - macros with their read registers, the kit's clock gate, two-flop synchronizer, reset synchronizer with test bypass
+
+Pixel arithmetic
+----------------
+
+All shifts of signed values are arithmetic (they round toward minus infinity). ``H`` is ``FRAME_LINES``, ``P`` is ``PHASE`` (0 to 64), and frame 0 is the previous frame, frame 1 the next. ``Y_f(c, r)`` and ``C_f(c, r)`` are the luma and chroma bytes of pixel (c, r) in frame f.
+
+Vectors
+~~~~~~~
+
+Output pixel (x, y) belongs to block (x >> 3, y >> 3) and uses that block's vector (vx, vy) and error. The vector is missing if its block row is not readable in line y. The displacement in each frame, in quarter pixels, is
+
+.. code-block:: text
+
+   sx = (P * vx + 32) >> 6          sy = (P * vy + 32) >> 6
+   dx0 = -sx                        dy0 = -sy
+   dx1 = vx - sx                    dy1 = vy - sy
+
+so the two positions always lie exactly one vector apart. In frame f the position is ``X = 4x + dx_f`` and ``Y = 4y + dy_f``, with integer parts ``xi = X >> 2``, ``yi = Y >> 2`` and fractions ``fx = X & 3``, ``fy = Y & 3``. Since 4x and 4y are multiples of 4, ``xi = x + (dx_f >> 2)`` and ``fx = dx_f & 3`` hold for the whole block.
+
+Footprint and availability
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The footprint of pixel (x, y) in frame f is columns ``xi - 1`` to ``xi + 2`` of rows ``yi`` and ``yi + 1``. The compensated pixel of frame f is available when all of these hold:
+
+* the vector is not missing,
+* ``xi - 1 >= 0`` and ``xi + 2 <= 1365``,
+* ``yi >= 0`` and ``yi + 1 <= H - 1``,
+* ``yi >= y - 2`` and ``yi + 1 <= y + 3`` (the six-row window),
+* rows ``yi`` and ``yi + 1`` of frame f are readable in line y.
+
+Bilinear interpolation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Luma uses the two columns around the position:
+
+.. code-block:: text
+
+   Ymc_f = ( (4-fx)(4-fy) Y(xi,yi)   + fx(4-fy) Y(xi+1,yi)
+           + (4-fx) fy    Y(xi,yi+1) + fx fy    Y(xi+1,yi+1) + 8 ) >> 4
+
+Chroma uses samples of the type that the output pixel carries, which lie two columns apart. With t = x & 1, the left sample column c0 and the fraction gx in eighths are
+
+.. code-block:: text
+
+   if (xi & 1) == t:  c0 = xi,     gx = fx
+   else:              c0 = xi - 1, gx = fx + 4
+
+   Cmc_f = ( (8-gx)(4-fy) C(c0,yi)   + gx(4-fy) C(c0+2,yi)
+           + (8-gx) fy    C(c0,yi+1) + gx fy    C(c0+2,yi+1) + 16 ) >> 5
+
+Both frames are then mixed at the phase:
+
+.. code-block:: text
+
+   Ymc = ((64-P) Ymc_0 + P Ymc_1 + 32) >> 6        Cmc likewise
+
+Co-located pixels and blend
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The co-located pixels are ``Ycol_f = Y_f(x, y)`` and ``Ccol_f = C_f(x, y)``. If row y of one frame is not readable, that frame takes the other frame's co-located pixel. If neither is readable, both take ``FILL.Y`` and ``FILL.C``. The blend is
+
+.. code-block:: text
+
+   Yb = ((64-P) Ycol_0 + P Ycol_1 + 32) >> 6        Cb likewise
+
+Match error
+~~~~~~~~~~~
+
+For each column u of line y,
+
+.. code-block:: text
+
+   m(u) = 0                          if u < 0 or u > 1365
+        = 255                        else if either compensated pixel of u is unavailable
+        = |Ymc_0(u) - Ymc_1(u)|      otherwise
+
+where each u uses its own block's vector. The match error of pixel x is ``M = m(x-2) + m(x-1) + m(x) + m(x+1) + m(x+2)`` (0 to 1275).
+
+Vector spread
+~~~~~~~~~~~~~
+
+For the eight neighbours (bx + i, by + j) of block (bx, by), a neighbour counts when 0 <= bx + i <= 170, 0 <= by + j <= ``BLOCK_ROWS`` - 1 and its block row is readable in line y. Its distance is ``|vx_n - vx| + |vy_n - vy|``, and a neighbour that does not count has distance 0. The spread S of the block is the largest distance (0 to 2174).
+
+Repeated-pattern detector
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detector works on ``L(u) = Ycol_0(u)`` of line y, after the substitution above. For each period p from 1 to ``PERIOD_COUNT`` + 1 the term and window sum are
+
+.. code-block:: text
+
+   t_p(u) = |L(u) - L(u-p)|   if 0 <= u - p and u <= 1365, else 0
+   D_p(x) = t_p(x-7) + t_p(x-6) + ... + t_p(x+8)          (16 terms)
+
+Period 1 measures the activity ``A = D_1``. The candidate periods are 2 to ``PERIOD_COUNT`` + 1. The detector fires at pixel x when
+
+.. code-block:: text
+
+   PATTERN.ENABLE == 1  and  A >= PATTERN.ACTIVITY
+   and  (D_p << PATTERN.RATIO) < A  for at least one candidate p
+
+A flat area has no activity and a ramp has D_p = p D_1, so neither fires. Stripes of period p have a small D_p against a large D_1.
+
+Confidence and output
+~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+   cost = M + (error >> 4)
+   c1   = 16 - min(16, cost >> CONFIDENCE.ERROR_SHIFT)
+   c    = max(0, c1 - min(16, S >> CONFIDENCE.SPREAD_SHIFT))
+   c    = 0   if the detector fires, or either compensated pixel is unavailable
+
+   Yout = (c Ymc + (16-c) Yb + 8) >> 4                 Cout likewise
+
+``pix_data`` is ``{Cout, Yout}``. ``FALLBACK`` counts the output pixels with an unavailable compensated pixel, ``MISSING.COLOCATED`` those that took ``FILL``.
+
+Row fetch and scheduling
+------------------------
+
+Row r of a frame lives in macro r mod 6 of that frame, and block row b in vector macro b mod 4. Line control keeps, for each macro, the row it holds and whether that row is readable in the current line.
+
+Requesters
+~~~~~~~~~~
+
+Each frame has three requesters: the top footprint row (row ``yi``), the bottom footprint row (``yi + 1``) and the co-located row (row y). The top and bottom rows are always different macros. The co-located row can share a macro with one of them.
+
+Since ``xi = x + (dx_f >> 2)``, a block's footprint is columns ``8k + ox - 1`` to ``8k + ox + 9``, with ``ox = dx_f >> 2``. That is 11 pixels, in words ``(8k + ox - 1) >> 2`` to ``(8k + ox + 9) >> 2``: four words when ox is a multiple of 4, three otherwise. Words outside 0 to 341 are not read. The co-located requester reads the two words of each block once.
+
+Cycle model
+~~~~~~~~~~~
+
+Let T be the edge that samples the line start. The line is fetched in slots of eight cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro sample edges
+     - Reads
+   * - T + 2 to T + 5
+     - co-located words 0 to 3 (blocks 0 and 1), one a cycle
+   * - T + 7 + 8k to T + 14 + 8k, k = 0 to 170
+     - slot k: the footprint words of block k (top and bottom rows) and co-located words 2k + 4 and 2k + 5 (block k + 2)
+
+In every slot each requester's request (macro, first word, count) is loaded into registers at edge T + 6 + 8k. In each cycle of the slot, each macro serves the first requester in the order co-located, top, bottom that still has a word left, and that word's address, enable and clock enable go straight to the macro pins. The worst case is a macro shared by the co-located row and a footprint row whose offset is a multiple of 4: 4 + 2 = 6 words in the 8 cycles, so every slot ends with two cycles spare. The power virus holds every requester at this worst case.
+
+A word sampled by the macro at edge E is in the read register at the macro at E + 1 and in its requester's buffer at E + 2. Each footprint requester has two buffers of four words, one filling for block k while the bilinear unit uses the other for block k - 1. They swap at the block boundary. The co-located words pass through a small queue. A word that is still missing when its pixel is due (which the model above rules out) makes the pixel's compensated value unavailable and counts in ``MISSING.LATE``.
+
+Reads of the last line slot end at T + 1374, so refill of the freed macro starts by T + 1380, and the line period of 1400 cycles leaves the next line its full window.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge (from T)
+     - Stage
+   * - T
+     - ``tc_line_start`` sampled at its pin
+   * - T + 1
+     - line accepted, readable flags frozen for the line, vector column 0 and co-located word 0 requested
+   * - T + 2 to T + 3
+     - vector column 0 read and registered at the macro
+   * - T + 4 to T + 6
+     - phase scaling (multiply), footprint offsets and availability, slot 0 requests
+   * - T + 7 to T + 14
+     - slot 0 reads
+   * - T + 15 to T + 16
+     - read register, word buffer (block 0 complete)
+   * - T + 17 to T + 20
+     - bilinear alignment, horizontal and vertical interpolation, phase mix
+   * - T + 21 to T + 23
+     - match sum (needs m(x + 2))
+   * - T + 24 to T + 26
+     - confidence, cross-fade
+   * - T + 27
+     - output register, pixel 0
+
+The co-located path runs ahead of this: pixel u of the co-located row leaves its queue about 13 cycles before the output stage of pixel u - 8 needs the detector's decision, and waits in a delay line for the blend. The table is the budget each unit is built to. The binding figure is the total of 27, which the testbench measures on every line.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Contents
+   * - ``clk``
+     - 8.70 ns
+     - the datapath and all 16 macros
+   * - ``pclk``
+     - 20.0 ns
+     - APB registers and their side of the transfers
+
+The two clocks are asynchronous. Configuration crosses from ``pclk`` to ``clk`` through a four-phase request and acknowledge, with a transfer register that no reset clears and that APB cannot write while the request or acknowledge is high. The core acknowledges at once, keeps the values as pending, and makes them active at the next accepted frame start. Status crosses back through a second handshake that runs continuously and carries a snapshot of the core's counters. Each side of each handshake is reset by its own reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Clocks
+     - Held
+   * - ``func``
+     - ``constraints/mci_func.sdc``
+     - ``clk`` 8.70 ns, ``pclk`` 20 ns
+     - ``scan_en`` 0, ``test_mode`` 0
+   * - ``shift``
+     - ``constraints/mci_shift.sdc``
+     - both at 40 ns
+     - ``scan_en`` 1, ``test_mode`` 1, ``rst_n`` and ``presetn`` 1
+
+Every flop is a scan flop with asynchronous reset. Clock gates are ``mci_clock_gate`` around the kit's gate with ``scan_en`` on its test input. ``test_mode`` bypasses the reset synchronizers. There are eight chains, seven balanced chains in ``clk`` and one in ``pclk``. No chain crosses clocks or ends on the first stage of a synchronizer.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The 512x64 read access is 6.42 ns at the slow corner, 6.74 ns with the 5% derate. With 0.26 ns of uncertainty and the scan flop's 0.33 ns setup that leaves about 1.3 ns of the 8.70 ns period, so every read register sits at its macro's output pins and each macro clock pin is balanced with its read registers. The tree's own spread already uses about half of the 0.6 ns skew budget, so no deliberate skew is used. Hold into the macros is 0.9 to 1.1 ns at the slow corner and about 0.4 ns at the fast one, and is paid with delay cells on each address, data and enable pin.
+
+The scheduler path runs from the request registers at the middle of a channel, through the row compare and per-macro arbitration, to the pins of a macro up to 1.2 mm away, in one cycle. Nothing but buffers sits between the arbitration result and the macro pins.
+
+Port budgets count from the mean clock arrival at the registers: the row streams 4.35 ns in and out, the vector stream and strobes 3.5 ns, the pixels 3.9 ns out, APB 9 ns in and out. APB inputs feed the address decode directly, which has 11 ns.
+
+Floorplan
+---------
+
+The die is a rectangle of exactly 1.6:1 with the core fitted inside it. The core area is the standard-cell area after the scan swap plus 1.999 mm2 of macros, divided by 0.52. With the planned 0.66 mm2 of cells this is 5.1 mm2, about 2860 x 1790 um. The outline is recomputed from the first synthesis and frozen with the RTL.
+
+* Each frame's six row macros form two rows of three facing each other across a horizontal channel, the previous frame in the north half and the next frame in the south half. Outer rows sit on the core edge and inner rows face them, so the signal pins of every macro open into its frame's channel.
+* Each channel holds the read registers along the macros' pin edges, the write-data bus from the west and, at its middle, that frame's scheduler, word buffers and bilinear unit. The channel starts about 200 um tall and is set from the congestion map.
+* The center band, between the backs of the inner rows, holds the vector store (two facing pairs of vector macros at its west end, near ``vec_*``), position, match, pattern detector, confidence and blend, flowing west to east to the ``pix_*`` pins. The APB registers and the transfers sit at its south side.
+* Macro columns sit flush with the west and east core edges. The two inner gaps of about 250 um carry the vertical traffic, the clock trunks and the APB and test wires.
+* ``row0_*`` pins are at the height of the north channel, ``row1_*`` at the south channel, ``vec_*``, ``tc_*``, ``clk`` and ``rst_n`` at the center band, all on the west edge. ``pix_*`` are on the east edge, APB and test pins on the south edge.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on Metal1 to Metal5. The grid has Metal1 followpins, Metal5 stripes over the macros to their Metal4 supply pins, TopMetal1 straps and TopMetal2 for power only. Supply enters at five TopMetal2 taps per rail: three on the north edge (x = W/6, W/2, 5W/6) and two on the south edge (x = W/4, 3W/4), each VDD tap beside its VSS tap. These are the block's only supply pins.
+
+The limit is 2% (24 mV) per rail at 1.25 times the power-virus power, so 1.6% at the virus's own power, and 1.2% at clock buffers. Each channel holds over 1,100 flops and about 140 leaf clock buffers that cannot leave it, so the channel grid is sized for the clock-buffer limit from the first grid.
+
+Sizing
+------
+
+``PERIOD_COUNT`` sets the detector's candidate periods: 8 planned, 6 to 12 accepted. It is set after the first synthesis to the value whose logic-cell count (buffers, inverters and ties aside) comes nearest 31,000. Throughput does not depend on it.
+
+Verification
+------------
+
+The reference model ``model/mci_model.py`` computes every output pixel, the latency and the status counters from the stimulus and the rules above. The testbench drives the ports, checks every pixel against its own copy of the rules and against cases that the model writes into ``tests/cases/``, and prints the figures that the specification's goals name.
