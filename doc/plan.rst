@@ -182,7 +182,7 @@ Requesters
 
 Each frame has three requesters: the top footprint row (row ``yi``), the bottom footprint row (``yi + 1``) and the co-located row (row y). The top and bottom rows are always different macros. The co-located row can share a macro with one of them.
 
-Since ``xi = x + (dx_f >> 2)``, a block's footprint is columns ``8k + ox - 1`` to ``8k + ox + 9``, with ``ox = dx_f >> 2``. That is 11 pixels, in words ``(8k + ox - 1) >> 2`` to ``(8k + ox + 9) >> 2``: four words when ox is a multiple of 4, three otherwise. Words outside 0 to 341 are not read. The co-located requester reads the two words of each block once.
+Since ``xi = x + (dx_f >> 2)``, a block's footprint is columns ``8k + ox - 1`` to ``8k + ox + 9``, with ``ox = dx_f >> 2``. That is 11 pixels, in words ``(8k + ox - 1) >> 2`` to ``(8k + ox + 9) >> 2``: four words when ox mod 4 is 0 or 3, three otherwise. Words outside 0 to 341 are not read. The co-located requester reads the two words of each block once.
 
 Cycle model
 ~~~~~~~~~~~
@@ -199,7 +199,7 @@ Let T be the edge that samples the line start. The line is fetched in slots of e
    * - T + 7 + 8k to T + 14 + 8k, k = 0 to 170
      - slot k: the footprint words of block k (top and bottom rows) and co-located words 2k + 4 and 2k + 5 (block k + 2)
 
-In every slot each requester's request (macro, first word, count) is loaded into registers at edge T + 6 + 8k. In each cycle of the slot, each macro serves the first requester in the order co-located, top, bottom that still has a word left, and that word's address, enable and clock enable go straight to the macro pins. The worst case is a macro shared by the co-located row and a footprint row whose offset is a multiple of 4: 4 + 2 = 6 words in the 8 cycles, so every slot ends with two cycles spare. The power virus holds every requester at this worst case.
+In every slot each requester's request (macro, first word, count) is loaded into registers at edge T + 6 + 8k. In each cycle of the slot, each macro serves the first requester in the order co-located, top, bottom that still has a word left, and that word's address, enable and clock enable go straight to the macro pins. The worst case is a macro shared by the co-located row and a footprint row that needs four words: 4 + 2 = 6 words in the 8 cycles, so every slot ends with two cycles spare. The power virus holds every requester at this worst case.
 
 A word sampled by the macro at edge E is in the read register at the macro at E + 1 and in its requester's buffer at E + 2. Each footprint requester has two buffers of four words, one filling for block k while the bilinear unit uses the other for block k - 1. They swap at the block boundary. The co-located words pass through a small queue. A word that is still missing when its pixel is due (which the model above rules out) makes the pixel's compensated value unavailable and counts in ``MISSING.LATE``.
 

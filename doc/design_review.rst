@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was read against the requirements in independent passes, each working concrete cases through it and keeping only faults that it could show with a failing case. The plan and the interface note were corrected for every finding below before the RTL was written. A second set of cases (R2-1 to R2-4) came from a later reading of the plan, and the fetch change (R3-1) made while writing the specification got the same treatment.
+
+The covering runs are the testbench runs named by their plusargs (``+test=NAME``) and the flow's reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A two-word window per row cannot follow a vector change at a block boundary. At phase 32, block k with v = (-2, 0) and block k + 1 with v = (-52, 0), pixel 8k + 8 needs two new words of the same macro one cycle after pixel 8k + 7. A slow pan with vy = 0 needs three words of one row at once.
+     - serious
+     - Words are buffered per requester, and each block's footprint is fetched in the slot before it is used (R3-1). A word missing when due makes the pixel fall back and counts in ``MISSING.LATE``.
+     - ``+test=motion`` (per-block jumps and slow pans, pixel by pixel, ``MISSING.LATE`` stays 0) and ``+test=virus``
+   * - DR-2
+     - The streams carried no framing. ``rst_n`` alone during the refill of row 10 at word 200 leaves every later row taken at an offset.
+     - serious
+     - ``_sof`` and ``_sol`` mark the first word of a frame and of a row. After a reset a receiver waits for the next frame start and hunts for ``_sof``. A framing error ends that stream's frame (R2-2).
+     - ``+test=reset_core`` (reset in mid-refill), ``+test=framing`` (dropped word)
+   * - DR-3
+     - Frame start had no stated lead, so with the frame start in the same cycle as line 0 the co-located row 0 is read before it is loaded.
+     - serious
+     - The minimum lead is 1373 cycles with full-rate streams. Readability is decided at each line start by the E <= T - 4 rule. A missing co-located row takes the other frame's pixel, and with both missing the ``FILL`` value, counted in ``MISSING.COLOCATED``.
+     - ``+test=lead`` (at the minimum lead, one cycle under it, and a stalled row stream)
+   * - DR-4
+     - ``presetn`` alone during a configuration transfer lets the core sample shadow values that are being reset, possibly a mix of bits.
+     - serious
+     - At a commit the shadow values go into a transfer register that no reset clears and that APB cannot write while the request or acknowledge is high. A commit in transfer takes effect whole or not at all, and ``COMMIT_FRAME`` tells which.
+     - ``+test=reset_apb`` (``presetn`` in each cycle of a transfer, from a random start state)
+   * - DR-5
+     - The co-located look-ahead reads unwritten words beyond column 1365, so detector sums and the last pixels of a line are unknown.
+     - serious
+     - The detector masks every term outside columns 0 to 1365, in the RTL and the model, and no word outside 0 to 341 is read.
+     - four-state simulation after reset, ``+test=edges``
+   * - DR-6
+     - 0.4 ns of deliberate macro clock skew plus about 0.3 ns of tree spread exceeds the 0.6 ns skew budget.
+     - serious
+     - No deliberate skew. Each macro clock pin is balanced with its read registers, and hold into the macros is paid with delay cells.
+     - routed timing of the read paths and the skew script, which includes macro clock pins
+   * - DR-7
+     - The clock-buffer IR limit (1.2% at virus power) binds in the channels, where over 140 leaf buffers cannot move out.
+     - serious
+     - The channel grid is sized for 1.2% from the first grid, and the drop is checked at every clock-buffer instance.
+     - IR maps at both workloads and the clock-buffer drop script
+   * - DR-8
+     - The plan said both that every port is registered at its pin and that ``prdata`` is loaded at the end of the setup phase.
+     - minor
+     - APB inputs feed the decode directly (11 ns). ``prdata``, ``pready`` and ``pslverr`` are registered. ``pready`` is low during the APB reset.
+     - ``+test=apb`` (back-to-back accesses), ``+test=reset_apb`` (an access in the first cycle after ``presetn``)
+   * - DR-9
+     - Hold into the macros was given as 0.85 ns. The slow Liberty gives 0.92 to 1.11 ns at 0.19 ns clock slew, and the fast corner about 0.4 ns.
+     - minor
+     - Figure corrected. Delay cells are budgeted at the roots of the shared write buses and on each address and enable pin.
+     - hold slack at the fast and slow corners on the macro inputs
+   * - DR-10
+     - 2,924 macro inputs are tied. One tie cell per pin is 9% of the cell estimate.
+     - minor
+     - Tie cells are shared up to the fanout limit, and the sizing count leaves buffers and ties aside.
+     - the cell count table in the plan
+   * - DR-11
+     - A core at 1.6:1 with a uniform margin gives a die of 1.593:1.
+     - minor
+     - The die is exactly 1.6:1, with the core fitted inside.
+     - the floorplan target script
+   * - DR-12
+     - At most six macros read in a cycle, and the SRAMs add only about 8 mW from workload to virus, so the 1.3 ratio was unproven.
+     - minor
+     - The virus holds every requester at the highest fetch rate and swings the logic hard. Both powers come from the same netlist and parasitics, first on the placed netlist. Both runs print SRAM reads per 1000 cycles.
+     - the virus-ratio script on the placed and the final netlist
+   * - DR-13
+     - Latency counted 27 of the 30 allowed cycles with no table in the plan.
+     - minor
+     - The plan keeps a stage-by-stage latency table.
+     - ``FIGURE first_pixel_cycles`` in every run
+   * - DR-14
+     - After ``rst_n`` alone the core runs on reset values while the APB registers read back the committed ones.
+     - minor
+     - ``STATUS.CONFIGURED`` reads 0 until a commit takes effect after the core reset, and software commits again.
+     - ``+test=reset_core`` (register reads after the reset)
+   * - R2-1
+     - Virus power averaged over whole lines includes the blanking, about 0.83 of the active power, so a map that meets 1.6% means about 1.93% during active video.
+     - serious
+     - The virus run prints the start and end of one line's active pixels, and power and IR drop are taken over that window only. The workload is measured over the same kind of window for the 1.3 ratio.
+     - ``+test=virus`` window figures, the power and IR runs
+   * - R2-2
+     - Resynchronizing on the next marked word stores rows one row off after a lost ``_sol`` word, and can consume the next frame's ``_sof`` word.
+     - serious
+     - A framing error ends the stream's frame: the row in progress and all later rows are missing, and the receiver keeps ``ready`` low until the next frame start, so no ``_sof`` word is taken before it.
+     - ``+test=framing``
+   * - R2-3
+     - A second commit during a transfer had no defined outcome and could be lost silently.
+     - serious
+     - ``COMMIT`` while ``BUSY`` is refused with ``pslverr``. The core acknowledges at once and holds the values until the next frame start, so a later commit before that frame start replaces the earlier one.
+     - ``+test=apb`` (commit while busy, two commits before one frame start)
+   * - R2-4
+     - Asynchronous assertion of ``rst_n`` changes ready and valid outputs inside the setup window of neighbours that keep running.
+     - serious
+     - In operation both resets are asserted and released synchronously to their own clock, with an input delay, and the paths through the clear pins to the outputs are timed against the port budgets.
+     - ``func`` timing of the reset inputs in sign-off
+   * - R3-1
+     - The plan's four words per footprint requester (pair in use and pair for the next block) need a scheduler that tracks each pixel's words, and its worst case was not shown.
+     - minor
+     - Each block's footprint is fetched in the eight-cycle slot before it is used, into the second of two four-word buffers. The worst case is 6 of 8 slots on one macro. The cost is 2 x 2 x 4 more 64-bit words of flops.
+     - the plan's cycle model, ``+test=virus``, ``MISSING.LATE`` in every run
