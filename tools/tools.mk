@@ -1,0 +1,9 @@
+# SYNTHESIS
+SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# LAYOUT
+LAYOUT = laypnr -exit
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
+
+TOOL_VERSIONS = $(SYNTHESIS_VERSION) $(LAYOUT_VERSION)
