@@ -1,0 +1,57 @@
+# DESIGN
+set design mci
+set row_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set vector_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set flop_cell sg13g2_dfrbp_1
+set scan_flop_cell sg13g2_sdfrbp_1
+set clock_gate_cell sg13g2_slgcp_1
+
+# FLOORPLAN
+set die_aspect 1.6
+set core_utilization 0.52
+# The margins hold the TopMetal2 supply taps clear of the core's straps, on the cells' grid.
+set core_margin_x 10.08
+set core_margin_y 11.34
+set channel_height 200.0
+set vector_channel_height 60.0
+set vector_pair_gap 60.0
+set macro_halo 20.0
+set north_outer_orientation R0
+set north_inner_orientation MX
+set south_inner_orientation R0
+set south_outer_orientation MX
+set vector_upper_orientation R0
+set vector_lower_orientation MX
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+
+# POWER GRID
+set rail_width 0.44
+set strap_layer_macro Metal5
+set strap_width_macro 2.0
+set strap_pitch_macro 20.0
+set strap_width_vertical 4.0
+set strap_pitch_vertical 75.6
+set strap_width_horizontal 6.0
+set strap_pitch_horizontal 100.0
+set strap_pitch_channel 25.0
+set tap_width 20.0
+set tap_depth 8.0
+
+# PLACEMENT
+set place_density 0.60
+
+# CLOCK TREE
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set hold_margin 0.1
+
+# SCAN
+set scan_chains_core 7
+set scan_chains_apb 1
+
+# ROUTING
+set signal_layer_bottom Metal2
+set signal_layer_top Metal5
