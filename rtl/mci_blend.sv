@@ -114,11 +114,23 @@ module mci_blend
   logic signed [8:0] compensated_delta_c;
   logic [15:0]       compensated_blend [COMPENSATED_DELAY];
 
+  logic       compensated_ok;
+  logic [7:0] compensated_y [2];
+  logic [7:0] compensated_c [2];
+
+  // The bilinear units leave an unavailable pixel undefined. It is cleared here, so that a confidence of 0 never
+  // multiplies an unknown value into the output.
+  assign compensated_ok = mc_avail_prev & mc_avail_next;
+  assign compensated_y[0] = compensated_ok ? mc_y_prev : 8'd0;
+  assign compensated_c[0] = compensated_ok ? mc_c_prev : 8'd0;
+  assign compensated_y[1] = compensated_ok ? mc_y_next : 8'd0;
+  assign compensated_c[1] = compensated_ok ? mc_c_next : 8'd0;
+
   always_ff @(posedge clk) begin
-    compensated_base_y <= mc_y_prev;
-    compensated_base_c <= mc_c_prev;
-    compensated_delta_y <= 9'(mc_y_next) - 9'(mc_y_prev);
-    compensated_delta_c <= 9'(mc_c_next) - 9'(mc_c_prev);
+    compensated_base_y <= compensated_y[0];
+    compensated_base_c <= compensated_c[0];
+    compensated_delta_y <= 9'(compensated_y[1]) - 9'(compensated_y[0]);
+    compensated_delta_c <= 9'(compensated_c[1]) - 9'(compensated_c[0]);
     compensated_blend[0] <= {phase_mix(compensated_base_c, compensated_delta_c, cfg.phase), phase_mix(compensated_base_y, compensated_delta_y, cfg.phase)};
     for (int i = 1; i < COMPENSATED_DELAY; i++) begin
       compensated_blend[i] <= compensated_blend[i-1];
