@@ -216,9 +216,9 @@ Pipeline and latency
    * - T
      - ``tc_line_start`` sampled at its pin
    * - T + 1
-     - line accepted, readable flags frozen for the line, vector column 0 and co-located word 0 requested
+     - line accepted and readable flags frozen for the line; the three window vector macros sample column 0, enabled straight from the accept decision
    * - T + 2 to T + 3
-     - vector column 0 read and registered at the macro
+     - vector column 0 in the macros' read registers, then the block vector selected and registered; co-located word 0 sampled at T + 2
    * - T + 4 to T + 6
      - phase scaling (multiply), footprint offsets and availability, slot 0 requests
    * - T + 7 to T + 14

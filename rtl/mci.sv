@@ -114,6 +114,8 @@ module mci
   );
 
   // LINE CONTROL
+  logic        line_accept;
+  logic [9:0]  next_line_y;
   logic        line_start;
   logic [9:0]  line_y;
   logic [2:0]  line_macro;
@@ -164,6 +166,8 @@ module mci
     .fallback          (fallback),
     .missing_colocated (missing_colocated),
     .missing_late      (missing_late),
+    .line_accept       (line_accept),
+    .next_line_y       (next_line_y),
     .line_start        (line_start),
     .line_y            (line_y),
     .line_macro        (line_macro),
@@ -200,6 +204,8 @@ module mci
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .line_accept  (line_accept),
+    .next_line_y  (next_line_y),
     .line_start   (line_start),
     .line_y       (line_y),
     .vec_ok       (vec_ok),

@@ -27,6 +27,8 @@ module mci_line_ctrl
   input  logic [15:0] fallback,
   input  logic [15:0] missing_colocated,
   input  logic [15:0] missing_late,
+  output logic        line_accept,
+  output logic [9:0]  next_line_y,
   output logic        line_start,
   output logic [9:0]  line_y,
   output logic [2:0]  line_macro,
@@ -71,7 +73,6 @@ module mci_line_ctrl
 
   logic        quiet;
   logic        frame_accept;
-  logic        line_accept;
   logic        reads_done;
   logic [1:0]  strobe_errors;
 
@@ -109,6 +110,7 @@ module mci_line_ctrl
   assign frame_accept = frame_strobe & quiet;
   assign line_accept = line_strobe & ~frame_strobe & quiet & frame_seen & (lines_started < cfg.frame_lines);
   assign reads_done = line_age == READS_DONE_AGE;
+  assign next_line_y = lines_started;
   assign strobe_errors = {1'b0, frame_strobe & ~frame_accept} + {1'b0, line_strobe & ~line_accept};
 
   always_ff @(posedge clk or negedge rst_n) begin

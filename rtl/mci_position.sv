@@ -68,6 +68,13 @@ module mci_position
   logic [7:0]         columns;
 
   // PHASE SCALING
+  // A local copy of the phase keeps the shared configuration register off the multiplier's path. The phase changes
+  // only at a frame start, long before the first block of a line is scaled.
+  logic [6:0] phase_local;
+
+  always_ff @(posedge clk) begin
+    phase_local <= phase;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -81,8 +88,8 @@ module mci_position
     scale_missing <= blk_missing;
     scale_vx <= blk_vx;
     scale_vy <= blk_vy;
-    scale_product_x <= $signed({1'b0, phase}) * blk_vx;
-    scale_product_y <= $signed({1'b0, phase}) * blk_vy;
+    scale_product_x <= $signed({1'b0, phase_local}) * blk_vx;
+    scale_product_y <= $signed({1'b0, phase_local}) * blk_vy;
   end
 
   // DISPLACEMENT

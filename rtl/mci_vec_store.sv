@@ -6,6 +6,8 @@ module mci_vec_store
   input  logic               rst_n,
   input  logic               scan_en,
 
+  input  logic               line_accept,
+  input  logic [9:0]         next_line_y,
   input  logic               line_start,
   input  logic [9:0]         line_y,
   input  logic [2:0]         vec_ok,
@@ -26,10 +28,12 @@ module mci_vec_store
   output logic [13:0]        pix_error
 );
 
-  localparam int LAST_TICK = FRAME_WIDTH + 20;
+  localparam int LAST_TICK = FRAME_WIDTH + 21;
   localparam int LAST_COLUMN = BLOCK_COLUMNS - 1;
 
   // LINE TIMING
+  // The tick is n in the cycle after edge T + n from n = 2 on. It starts from line_start, which
+  // keeps line_accept off the counter. Its idle value 0 addresses column 0 in the accept cycle.
   logic        running;
   logic [10:0] tick;
   logic [7:0]  tick_column;
@@ -41,7 +45,7 @@ module mci_vec_store
       tick <= '0;
     end else if (line_start) begin
       running <= 1'b1;
-      tick <= 11'd1;
+      tick <= 11'd2;
     end else if (running && tick == 11'(LAST_TICK)) begin
       running <= 1'b0;
       tick <= '0;
@@ -54,8 +58,8 @@ module mci_vec_store
   assign tick_phase = tick[2:0];
 
   // READABLE ROWS
-  // The reads use the line's flags as they arrive. The rest of the store uses copies
-  // registered at the line start, which keeps line_y and the configuration off its paths.
+  // Reads after column 0 use the line's flags as they arrive. The rest of the store uses
+  // copies registered at the line start, which keeps line_y and the configuration off its paths.
   logic [6:0] block_y;
   logic [7:0] block_rows;
   logic [2:0] line_rows_ok;
@@ -91,6 +95,8 @@ module mci_vec_store
   // Row j of the window is block row block_y - 1 + j, in macro (block_y + 3 + j) mod 4
   logic [1:0] row_macro [3];
   logic [3:0] macro_needed;
+  logic [1:0] first_base;
+  logic [3:0] first_needed;
 
   always_comb begin
     macro_needed = '0;
@@ -102,7 +108,20 @@ module mci_vec_store
     end
   end
 
+  // Column 0 is read in the accept cycle, before the line's flags exist, so it reads all
+  // three window macros of the next line. A refill can be writing one of them only while the
+  // window's block row in that macro is incomplete, hence not readable in this line. The write
+  // then keeps the macro, the read register keeps its old word, and the row is masked.
+  assign first_base = next_line_y[4:3];
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      first_needed[m] = 2'(m) != first_base + 2'd2;
+    end
+  end
+
   // MACROS
+  logic        read_first;
   logic        read_request;
   logic [3:0]  macro_enable;
   logic [3:0]  macro_write;
@@ -110,12 +129,13 @@ module mci_vec_store
   logic [31:0] macro_data [4];
   logic [3:0]  macro_read_valid;
 
-  assign read_request = (line_start | running) & (tick_phase == 3'd0) & (tick_column <= 8'(LAST_COLUMN));
+  assign read_first = line_accept;
+  assign read_request = running & (tick_phase == 3'd0) & (tick_column <= 8'(LAST_COLUMN));
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       macro_write[m] = vec_wr_en & (vec_wr_macro == 2'(m));
-      macro_enable[m] = macro_write[m] | (read_request & macro_needed[m]);
+      macro_enable[m] = macro_write[m] | (read_first & first_needed[m]) | (read_request & macro_needed[m]);
       macro_address[m] = macro_write[m] ? vec_wr_addr : tick_column;
     end
   end
@@ -182,18 +202,19 @@ module mci_vec_store
   end
 
   // BLOCK VECTOR
-  // The vector comes straight from the read registers through a mux whose select is fixed
-  // for the line. Column 0 is read in the cycle of line_start and reaches the read registers
-  // at the same edge as blk_valid, so there is no cycle for another register.
-  assign blk_vx = row_ok[1] ? live_vx[1] : 11'sd0;
-  assign blk_vy = row_ok[1] ? live_vy[1] : 7'sd0;
-
+  // Loaded every cycle without an enable. The read registers and the line flags change only
+  // in the cycle before blk_valid, so the vector holds for the whole block.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       blk_valid <= 1'b0;
     end else begin
-      blk_valid <= running & (tick_phase == 3'd1) & (tick_column <= 8'(LAST_COLUMN));
+      blk_valid <= running & (tick_phase == 3'd2) & (tick_column <= 8'(LAST_COLUMN));
     end
+  end
+
+  always_ff @(posedge clk) begin
+    blk_vx <= row_ok[1] ? live_vx[1] : 11'sd0;
+    blk_vy <= row_ok[1] ? live_vy[1] : 7'sd0;
   end
 
   // WINDOW REGISTERS
@@ -322,13 +343,20 @@ module mci_vec_store
   end
 
   // PIXEL OUTPUTS
-  logic pixel_load;
+  // The reads run one cycle ahead of the pixels, so the spread waits a cycle in spread_delayed
+  // and both outputs load one cycle after the spread is complete.
+  logic        pixel_load;
+  logic [11:0] spread_delayed;
 
-  assign pixel_load = running & spread_first & (tick_column >= 8'd2) & (tick_column <= 8'(LAST_COLUMN + 2));
+  assign pixel_load = running & (tick_phase == 3'd6) & (tick_column >= 8'd2) & (tick_column <= 8'(LAST_COLUMN + 2));
+
+  always_ff @(posedge clk) begin
+    spread_delayed <= spread_max;
+  end
 
   always_ff @(posedge clk) begin
     if (pixel_load) begin
-      pix_spread <= spread_max;
+      pix_spread <= spread_delayed;
       pix_error <= previous_error;
     end
   end
@@ -337,7 +365,7 @@ module mci_vec_store
     if (!rst_n) begin
       pix_valid_v <= 1'b0;
     end else begin
-      pix_valid_v <= running & (tick >= 11'd21) & (tick <= 11'(LAST_TICK));
+      pix_valid_v <= running & (tick >= 11'd22) & (tick <= 11'(LAST_TICK));
     end
   end
 
