@@ -55,18 +55,26 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/extreme.hex",
+      "tests/cases/workload.hex",
+      "tests/cases/virus.hex",
       "tests/cases/jumps.hex",
       "tests/cases/pan.hex",
+      "tests/cases/extreme.hex",
       "tests/cases/random.hex",
-      "tests/cases/stripes.hex",
-      "tests/cases/virus.hex",
-      "tests/cases/workload.hex"
+      "tests/cases/stripes.hex"
     ],
-    "seconds": 40,
+    "seconds": 4,
     "plusargs": [
       "+test=workload",
-      "+test=virus"
+      "+test=virus",
+      "+test=motion",
+      "+test=edges",
+      "+test=reset",
+      "+test=presetn",
+      "+test=both_resets",
+      "+test=lead",
+      "+test=framing",
+      "+test=apb"
     ]
   },
   "spec": "doc/plan.rst",
