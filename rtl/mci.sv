@@ -1,9 +1,7 @@
 // Motion-compensated frame interpolator: top level of the hardened block.
 module mci
   import mci_pkg::*;
-#(
-  parameter int PERIOD_COUNT = 8
-) (
+(
   input  logic        clk,
   input  logic        rst_n,
 

@@ -8,6 +8,7 @@ package mci_pkg;
   localparam int VECTOR_MACROS = 4;
   localparam int LINE_LATENCY = 27;
   localparam int LINE_PERIOD_MIN = 1400;
+  localparam int PERIOD_COUNT = 12;           // candidate periods of the pattern detector
 
   // Configuration, as committed over APB
   typedef struct packed {

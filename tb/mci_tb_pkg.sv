@@ -12,7 +12,7 @@ package mci_tb_pkg;
   localparam int READABLE_LEAD = 4;
 
   // The detector's candidate count is fixed after the first synthesis and must match the RTL's
-  localparam int PERIOD_COUNT = 8;
+  localparam int PERIOD_COUNT = 12;
 
   localparam int SCENE_NATURAL = 0;
   localparam int SCENE_VIRUS = 1;
