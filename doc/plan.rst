@@ -304,6 +304,32 @@ Sizing
 
 ``PERIOD_COUNT`` sets the detector's candidate periods: 8 planned, 6 to 12 accepted. It is set after the first synthesis to the value whose logic-cell count (buffers, inverters and ties aside) comes nearest 31,000. Throughput does not depend on it.
 
+.. list-table:: Synthesis counts at the slow corner, RTL of commit c53b55b
+   :header-rows: 1
+
+   * - ``PERIOD_COUNT``
+     - Logic cells
+     - Buffers and inverters
+     - Flops
+   * - 6
+     - 22,165
+     - 3,401
+     -
+   * - 8
+     - 22,661
+     - 3,539
+     - 7,126
+   * - 10
+     - 23,296
+     - 3,641
+     -
+   * - 12
+     - 23,882
+     - 3,667
+     - 7,278
+
+Each candidate period costs about 300 cells, so the whole accepted range stays below the estimate, and ``PERIOD_COUNT`` is 12. The estimate of 31,000 assumed more logic in the channels than the block-wise fetch needs. The core area follows from these figures, not from the estimate.
+
 Verification
 ------------
 
