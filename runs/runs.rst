@@ -1,0 +1,44 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at the slow corner in ``func``, hold is the worst hold slack over the corners that the run timed, all in ns. Area is standard-cell area in um2 after the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - :doc:`r01-first-synthesis`
+     - 1d16a7d
+     - synthesis
+     - -1.35
+     - -14.16
+     -
+     -
+     -
+     - 551,964
+   * - :doc:`r02-first-placement`
+     - b11abb9
+     - detailed placement
+     - -2.77
+     - -54.6
+     - -0.56
+     -
+     -
+     -
+   * - :doc:`r03-vector-read`
+     - c53b55b
+     - synthesis
+     - -0.34
+     - -0.94
+     -
+     -
+     -
+     - 557,576
