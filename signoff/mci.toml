@@ -38,3 +38,27 @@ input_ns = [0.0, 2.0]
 name = ["presetn"]
 modes = ["func"]
 input_ns = [0.0, 9.0]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["penable", "paddr[0]", "paddr[1]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the APB slave answers every setup phase with no wait state, so penable carries nothing it needs; registers are word aligned and no field reaches above bit 27"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.cfg_req", "u_cfg_cdc.cfg_ack", "u_cfg_cdc.status_req", "u_cfg_cdc.status_ack"]
+reason = "request and acknowledge levels of the two four-phase transfers between pclk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.transfer"]
+to = ["u_cfg_cdc.cfg_data"]
+reason = "the transfer register is held from before the request rises until the acknowledge falls, and the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.status_snapshot"]
+to = ["u_apb_regs.status_copy"]
+reason = "the status snapshot is held while the status request and acknowledge are high, and the APB side loads it only on the synchronized acknowledge"
