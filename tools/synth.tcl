@@ -39,7 +39,7 @@ set_clock_gating -cells sg13g2_slgcp_1
 read_rtl -top mci {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 
 # REPORTS
 report_results > $out_dir/results.txt
