@@ -15,11 +15,11 @@ RUN = scripts/run_stage.sh
 LAYOUT_COMMON = flow/settings.tcl flow/libraries.tcl /opt/signoff/sdc.tcl
 
 .PHONY: all synth floorplan scan_swap power_grid global_place scan_stitch place timing check-floorplan picture \
-  cts timing-cts route signoff-early test-flow FORCE
+  cts timing-cts global_route detail_route route eco final signoff signoff-early test-flow FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/timing_%.stamp $(BUILD)/cts/timing_%.stamp
 
-all: timing check-floorplan
+all: timing timing-cts check-floorplan final
 
 # SYNTHESIS
 synth: $(BUILD)/synth/mci.v
@@ -48,10 +48,13 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	@FLOW_NETLIST=$(BUILD)/synth/mci.v FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(BUILD) \
 	  $(RUN) floorplan $(LOGS)/floorplan.log $(LAYOUT) flow/floorplan.tcl
 
+# Scripts that a stage sources besides its own
+STAGE_SCRIPTS_detail_place = scripts/share_ties.tcl scripts/check_trees.tcl
+
 # Each later stage reads the previous stage's database and writes its own, with a DEF beside it.
 define layout_stage
 $(BUILD)/$(1).stamp: $(BUILD)/$(2).odb FORCE
-	@$(STAMP) $$@ $(BUILD)/$(2).odb $(FUNC_SDC) flow/$(1).tcl $(LAYOUT_COMMON)
+	@$(STAMP) $$@ $(BUILD)/$(2).odb $(FUNC_SDC) flow/$(1).tcl $(STAGE_SCRIPTS_$(1)) $(LAYOUT_COMMON)
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@FLOW_IN=$(BUILD)/$(2).odb FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(BUILD) \
@@ -69,22 +72,71 @@ cts: $(BUILD)/clock_tree.odb
 
 $(BUILD)/clock_tree.stamp: $(BUILD)/detail_place.odb FORCE
 	@$(STAMP) $@ $(BUILD)/detail_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/clock_tree.tcl $(wildcard $(HOOKS)/clock_tree*.tcl) \
-	  $(LAYOUT_COMMON)
+	  $(wildcard $(HOOKS)/repair*.tcl) scripts/check_trees.tcl scripts/macro_clocks.tcl $(LAYOUT_COMMON)
 
 $(BUILD)/clock_tree.odb: $(BUILD)/clock_tree.stamp
 	@FLOW_IN=$(BUILD)/detail_place.odb FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_HOOKS=$(HOOKS) FLOW_CORNERS="slow fast" \
 	  FLOW_OUT=$(BUILD) $(RUN) clock_tree $(LOGS)/clock_tree.log $(LAYOUT) flow/clock_tree.tcl
 
 # ROUTING
-route: $(BUILD)/route.odb
+global_route: $(BUILD)/global_route.odb
+detail_route: $(BUILD)/detail_route.odb
+route: detail_route
 
-$(BUILD)/route.stamp: $(BUILD)/clock_tree.odb FORCE
-	@$(STAMP) $@ $(BUILD)/clock_tree.odb $(FUNC_SDC) $(SHIFT_SDC) flow/route.tcl $(LAYOUT_COMMON)
+$(BUILD)/global_route.stamp: $(BUILD)/clock_tree.odb FORCE
+	@$(STAMP) $@ $(BUILD)/clock_tree.odb $(FUNC_SDC) $(SHIFT_SDC) flow/global_route.tcl $(wildcard $(HOOKS)/repair*.tcl) \
+	  $(LAYOUT_COMMON)
 
-$(BUILD)/route.odb: $(BUILD)/route.stamp
+$(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 	@FLOW_IN=$(BUILD)/clock_tree.odb FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_CORNERS="slow fast" \
-	  FLOW_OUT=$(BUILD) $(RUN) route $(LOGS)/route.log $(LAYOUT) flow/route.tcl
-	@grep '^route:' $(LOGS)/route.log
+	  FLOW_HOOKS=$(HOOKS) FLOW_OUT=$(BUILD) $(RUN) global_route $(LOGS)/global_route.log $(LAYOUT) flow/global_route.tcl
+	@grep '^global route:' $(LOGS)/global_route.log
+	python3 scripts/congestion_map.py --def $(BUILD)/global_route.def $(addprefix --lef ,$(FINAL_LEF)) \
+	  --report $(BUILD)/global_route_congestion.rpt --out $(BUILD)/global_route_congestion.png
+
+$(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/global_route.odb $(FUNC_SDC) flow/detail_route.tcl scripts/routed_parasitics.tcl $(LAYOUT_COMMON)
+
+$(BUILD)/detail_route.odb: $(BUILD)/detail_route.stamp
+	@FLOW_IN=$(BUILD)/global_route.odb FLOW_SDC=$(FUNC_SDC) FLOW_CORNERS="slow fast" \
+	  FLOW_OUT=$(BUILD) $(RUN) detail_route $(LOGS)/detail_route.log $(LAYOUT) flow/detail_route.tcl
+	@grep '^detail route:' $(LOGS)/detail_route.log
+
+# ECO
+# The last repairs of slew and hold run on the routed design against its extracted wires, and route again.
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/detail_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl scripts/routed_parasitics.tcl \
+	  scripts/check_trees.tcl $(wildcard $(HOOKS)/repair*.tcl) $(LAYOUT_COMMON)
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp
+	@FLOW_IN=$(BUILD)/detail_route.odb FLOW_SPEF=$(BUILD)/detail_route.spef FLOW_SDC=$(FUNC_SDC) \
+	  FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_CORNERS="slow fast" FLOW_HOOKS=$(HOOKS) FLOW_OUT=$(BUILD) \
+	  $(RUN) eco $(LOGS)/eco.log $(LAYOUT) flow/eco.tcl
+	@grep '^eco:' $(LOGS)/eco.log
+
+# FINAL LAYOUT
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FINAL_LEF = $(PLATFORM)/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+FINAL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+final: $(BUILD)/final/mci.gds
+
+$(BUILD)/final.stamp: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco.odb flow/finish.tcl scripts/write_gds.py $(LAYOUT_COMMON)
+
+$(BUILD)/final/mci.def: $(BUILD)/final.stamp
+	@FLOW_IN=$(BUILD)/eco.odb FLOW_OUT=$(BUILD) $(RUN) finish $(LOGS)/finish.log $(LAYOUT) flow/finish.tcl
+
+# The GDS is streamed by KLayout with the platform's layer map, and the kit's drawn cells and macros replace
+# the LEF abstracts.
+$(BUILD)/final/mci.gds: $(BUILD)/final/mci.def
+	@$(RUN) gds $(LOGS)/gds.log $(PYTHON_EXE) scripts/write_gds.py --def $< --tech $(PLATFORM)/sg13g2.lyt \
+	  $(addprefix --lef ,$(FINAL_LEF)) $(addprefix --gds ,$(FINAL_GDS)) --out $@
+	@tail -n 1 $(LOGS)/gds.log
 
 # REPORTS
 timing: $(BUILD)/timing_func.txt $(BUILD)/timing_shift.txt
@@ -125,9 +177,42 @@ $(BUILD)/detail_place.png: $(BUILD)/detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(BUILD)/detail_place.def FLOW_PICTURE=$@ \
 	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
 
+# A whole sign-off takes long. It reads no terminal, writes its log beside its folder, and waits for any other
+# sign-off on this machine to end first, so it may run as a background job.
+signoff: all
+	@mkdir -p build
+	flock build/signoff.lock signoff run signoff/mci.toml --out build/signoff-full < /dev/null > build/signoff-full.log 2>&1; \
+	  status=$$?; tail -n 1 build/signoff-full.log; exit $$status
+
 signoff-early: $(BUILD)/detail_place.odb
 	signoff run signoff/mci.toml --early $(BUILD)/detail_place.def --out build/signoff-early-flow
 
 # TESTS OF THE FLOW'S OWN CHECKS
 test-flow:
 	sh tests/test_check_floorplan.sh build/tests
+	sh tests/test_layout_checks.sh $(BUILD) build/tests
+
+# POWER INTEGRITY
+# Static drop at an assumed activity on the clock-tree database, fed at the supply taps alone.
+PGRID_THREADS ?= 4
+IR_DB ?= $(BUILD)/clock_tree.odb
+IR_ACTIVITY ?= 0.5
+IR_OUT ?= $(BUILD)/ir
+
+.PHONY: ir clock-buffer-drop test-pgrid
+
+ir: $(IR_OUT)/ir_report.txt
+
+$(IR_OUT)/ir.stamp: $(IR_DB) FORCE
+	@STAMP_TEXT="$(STAMP_TEXT) activity $(IR_ACTIVITY)" $(STAMP) $@ $(IR_DB) $(FUNC_SDC) scripts/ir_report.tcl \
+	  scripts/ir_report.py flow/settings.tcl
+
+$(IR_OUT)/ir_report.txt: $(IR_OUT)/ir.stamp
+	python3 scripts/ir_report.py --tool "$(LAYOUT)" --db $(IR_DB) --sdc $(FUNC_SDC) --activity $(IR_ACTIVITY) \
+	  --threads $(PGRID_THREADS) --out $(IR_OUT)
+
+clock-buffer-drop: $(IR_OUT)/ir_report.txt
+	python3 scripts/clock_buffer_drop.py --ir $(IR_OUT) --out $(IR_OUT)/clock_cells_drop.tsv
+
+test-pgrid:
+	sh tests/test_ir_checks.sh build/tests/pgrid

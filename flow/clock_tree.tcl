@@ -11,8 +11,24 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
 source_hooks clock_tree
+set gates_before [llength [get_cells -filter "ref_name == $clock_gate_cell"]]
 estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options
+
+# Macro clock pins against their read registers as the tree built them, reported for comparison with the
+# repaired tree, which the checks below limit
+source scripts/macro_clocks.tcl
+estimate_parasitics -placement
+report_macro_clocks $::env(FLOW_OUT)/macro_clocks_tree.txt
+
+# Registers, clock gates and the tree's buffers stay where the tree was built for them. Hold repair at the west
+# inputs would else push registers out of the vector channel, up to 170 um from their leaf buffer.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [string match clkbuf_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # Port budgets now count from the mean clock arrival at the registers, so the constraints are read again.
 set ::clock_tree_built 1
@@ -21,13 +37,17 @@ estimate_parasitics -placement
 
 # REPAIR
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+
+# The hooks add the options that keep registers where the tree clustered them.
+set repair_options {}
+source_hooks repair
+repair_timing -setup {*}$repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 
 # Shift paths into the scan inputs get their hold repair under the shift constraints, then the functional
 # constraints stand again for the reports and later stages.
 read_sdc $::env(FLOW_SHIFT_SDC)
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 read_sdc $::env(FLOW_SDC)
 detailed_placement
 check_placement -verbose
@@ -35,6 +55,21 @@ check_placement -verbose
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+
+# CHECKS
+# The tree keeps every clock gate, no net of the clock and scan_en trees drives over 8 pins, and each macro
+# clock pin lies within the skew limit of its read registers.
+set gates_after [llength [get_cells -filter "ref_name == $clock_gate_cell"]]
+if {$gates_after != $gates_before} {
+  error "clock tree: $gates_before clock gates before the tree, $gates_after after it"
+}
+source scripts/check_trees.tcl
+check_tree clk 8
+check_tree pclk 8
+check_tree scan_en 8
+check_tree test_mode 8
+set macro_clock_limit 0.15
+report_macro_clocks $::env(FLOW_OUT)/macro_clocks.txt $macro_clock_limit
 
 write_db $::env(FLOW_OUT)/clock_tree.odb
 write_def $::env(FLOW_OUT)/clock_tree.def

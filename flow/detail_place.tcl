@@ -6,8 +6,6 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
-set block [ord::get_db_block]
-
 # REPAIR
 # Every switching port gets a buffer. Fan-out, slew and capacitance repair then also builds the trees of scan_en
 # and test_mode, which the mode's case analysis would else leave on their ports.
@@ -15,39 +13,37 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 
-# Each net of the scan_en tree drives at most 8 pins.
-set nets [list [[$block findBTerm scan_en] getNet]]
-set widest 0
-set leaves 0
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    incr loads
-    set master [[$iterm getInst] getMaster]
-    if {[string match sg13g2_buf_* [$master getName]]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal]} {
-          lappend nets [$output getNet]
-        }
-      }
-    } else {
-      incr leaves
-    }
+# TIE CELLS
+source scripts/share_ties.tcl
+
+# TEST TREES
+# The scan_en and test_mode trees are finished here, and later repairs leave them as they are: setup repair
+# would else rebuild their buffers as pairs of inverters.
+source scripts/check_trees.tcl
+foreach port {scan_en test_mode} {
+  foreach net [check_tree $port 8] {
+    $net setDoNotTouch true
   }
-  set widest [expr {max($widest, $loads)}]
-}
-puts "detail place: scan_en reaches $leaves pins, at most $widest loads on a net of its tree"
-if {$widest > 8} {
-  error "detail place: the scan_en tree has a net with $widest loads"
 }
 
 # LEGALIZE
 detailed_placement
+
+# SETUP REPAIR
+# The flops keep the single drive of the scan swap until the clock tree is built.
+estimate_parasitics -placement
+set_dont_use sg13g2_sdfrbp_2
+repair_timing -setup
+unset_dont_use sg13g2_sdfrbp_2
+detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
+report_worst_slack -max
+
+# CHECKS
+check_tree scan_en 8
+check_tree test_mode 8
 
 write_db $::env(FLOW_OUT)/detail_place.odb
 write_def $::env(FLOW_OUT)/detail_place.def

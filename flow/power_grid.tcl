@@ -16,11 +16,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# TopMetal1 straps run out to the die edge, where the supply taps sit on them.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width_vertical -pitch $strap_pitch_vertical \
-  -offset [expr {$strap_pitch_vertical / 4.0}] -extend_to_boundary
+  -offset [expr {$strap_pitch_vertical / 4.0}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width_horizontal -pitch $strap_pitch_horizontal \
   -offset [expr {$strap_pitch_horizontal / 4.0}]
 
@@ -43,7 +42,7 @@ foreach frame {u_fetch_prev u_fetch_next} {
 foreach channel $channels {
   lassign $channel bottom top
   set count [expr {int(($top - $bottom) / ($strap_pitch_channel * $dbu))}]
-  add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width_horizontal -pitch $strap_pitch_channel \
+  add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width_channel -pitch $strap_pitch_channel \
     -offset [expr {($bottom - [$core yMin]) / double($dbu) + $strap_pitch_channel / 2.0}] -number_of_straps $count
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
@@ -60,59 +59,13 @@ add_pdn_connect -grid memories -layers [list $strap_layer_macro TopMetal1]
 pdngen
 
 # SUPPLY TAPS
-# Three taps per rail on the north edge and two on the south edge, each VDD tap beside its VSS tap. A tap is a
-# TopMetal2 pin on the TopMetal1 strap nearest its place, joined by the via that the grid uses there.
+# Three taps per rail on the north edge and two on the south edge, each VDD tap beside its VSS tap. From each tap
+# a TopMetal2 trunk runs upright into the block and joins the horizontal straps of its own net.
 set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
+set die_width [expr {[$die dx] / double($dbu)}]
 set tech [ord::get_db_tech]
-set top_metal1 [$tech findLayer TopMetal1]
 set top_metal2 [$tech findLayer TopMetal2]
 
-set straps {}
-set tap_via ""
-foreach net_name {VDD VSS} {
-  set net [$block findNet $net_name]
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via ne "NULL" && $tap_via eq ""} {
-          set top [$via getTopLayer]
-          set bottom [$via getBottomLayer]
-          if {$top eq $top_metal2 && $bottom eq $top_metal1} {
-            set tap_via $via
-          }
-        }
-        continue
-      }
-      if {[$box getTechLayer] ne $top_metal1} continue
-      if {[$box yMax] < [$die yMax] || [$box yMin] > [$die yMin]} continue
-      lappend straps [list $net_name [expr {([$box xMin] + [$box xMax]) / 2}]]
-    }
-  }
-}
-if {$tap_via eq ""} {
-  error "power grid: no via between TopMetal1 and TopMetal2 to reuse at the taps"
-}
-
-proc nearest_strap {straps net_name x} {
-  set best ""
-  foreach strap $straps {
-    lassign $strap name center
-    if {$name ne $net_name} continue
-    if {$best eq "" || abs($center - $x) < abs($best - $x)} {
-      set best $center
-    }
-  }
-  if {$best eq ""} {
-    error "power grid: no $net_name strap reaches the die edge"
-  }
-  return $best
-}
-
-set tap_half [expr {round($tap_width * $dbu / 2.0)}]
-set tap_depth_dbu [expr {round($tap_depth * $dbu)}]
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
@@ -127,28 +80,109 @@ foreach net_name {VDD VSS} {
   $net setSpecial
 }
 
-set taps {north 1 6 north 3 6 north 5 6 south 1 4 south 3 4}
-foreach {edge numerator denominator} $taps {
-  set target [expr {round($die_width * $numerator / $denominator * $dbu)}]
-  set vdd_x [nearest_strap $straps VDD $target]
-  set vss_x [nearest_strap $straps VSS $vdd_x]
-  foreach net_name {VDD VSS} x [list $vdd_x $vss_x] {
-    set net [$block findNet $net_name]
+set half [expr {round($trunk_width * $dbu / 2.0)}]
+set gap [expr {round($trunk_spacing * $dbu)}]
+set pair_offset [expr {$half + $gap / 2}]
+set depth [expr {round($trunk_depth * $dbu)}]
+set tap_depth_dbu [expr {round($tap_depth * $dbu)}]
+
+# A trunk ends on the far edge of its net's horizontal strap nearest the trunk depth, so that no strap of the
+# other net lies just beyond its end.
+proc strap_edges {block net_name layer length} {
+  set edges {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $layer && [$box dx] >= $length} {
+        lappend edges [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  return $edges
+}
+
+proc trunk_end {edges target edge} {
+  set best ""
+  foreach strap $edges {
+    lassign $strap low high
+    set middle [expr {($low + $high) / 2}]
+    if {$best eq "" || abs($middle - $target) < abs(([lindex $best 0] + [lindex $best 1]) / 2 - $target)} {
+      set best $strap
+    }
+  }
+  if {$best eq ""} {
+    error "power grid: no horizontal TopMetal2 strap for a trunk to end on"
+  }
+  expr {$edge eq "north" ? [lindex $best 0] : [lindex $best 1]}
+}
+
+set trunks {}
+set long_strap [expr {[$core dx] / 2}]
+foreach {edge numerator denominator} {north 1 6 north 3 6 north 5 6 south 1 4 south 3 4} {
+  set center [expr {round($die_width * $numerator / $denominator * $dbu / 10.0) * 10}]
+  foreach net_name {VDD VSS} x [list [expr {$center - $pair_offset}] [expr {$center + $pair_offset}]] {
+    set edges [strap_edges $block $net_name $top_metal2 $long_strap]
     if {$edge eq "north"} {
-      set y_low [expr {[$die yMax] - $tap_depth_dbu}]
+      set y_low [trunk_end $edges [expr {[$die yMax] - $depth}] north]
       set y_high [$die yMax]
+      set pin_low [expr {[$die yMax] - $tap_depth_dbu}]
+      set pin_high [$die yMax]
     } else {
       set y_low [$die yMin]
-      set y_high [expr {[$die yMin] + $tap_depth_dbu}]
+      set y_high [trunk_end $edges [expr {[$die yMin] + $depth}] south]
+      set pin_low [$die yMin]
+      set pin_high [expr {[$die yMin] + $tap_depth_dbu}]
     }
-    set swire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $swire $top_metal2 [expr {$x - $tap_half}] $y_low [expr {$x + $tap_half}] $y_high STRIPE
-    odb::dbSBox_create $swire $tap_via $x [expr {($y_low + $y_high) / 2}] STRIPE
+    lappend trunks [list $net_name [expr {$x - $half}] $y_low [expr {$x + $half}] $y_high]
     set pin [odb::dbBPin_create [$block findBTerm $net_name]]
-    odb::dbBox_create $pin $top_metal2 [expr {$x - $tap_half}] $y_low [expr {$x + $tap_half}] $y_high
+    odb::dbBox_create $pin $top_metal2 [expr {$x - $half}] $pin_low [expr {$x + $half}] $pin_high
     $pin setPlacementStatus FIRM
-    puts [format "power grid: %s tap on the %s edge at x = %.2f um" $net_name $edge [expr {$x / double($dbu)}]]
+    puts [format "power grid: %s tap on the %s edge at x = %.2f um, trunk from y = %.2f to %.2f um" $net_name $edge \
+      [expr {$x / double($dbu)}] [expr {$y_low / double($dbu)}] [expr {$y_high / double($dbu)}]]
   }
+}
+
+# Where a trunk crosses a TopMetal2 strap of the other net, the strap is cut with a gap on each side of the
+# trunk, and the strap's vias to TopMetal1 inside the gap go with it.
+foreach trunk $trunks {
+  lassign $trunk net_name x1 y1 x2 y2
+  set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+  set left [expr {$x1 - $gap}]
+  set right [expr {$x2 + $gap}]
+  set bottom [expr {$y1 - $gap}]
+  set top [expr {$y2 + $gap}]
+  foreach swire [$other getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMax] <= $left || [$box xMin] >= $right || [$box yMax] <= $bottom || [$box yMin] >= $top} continue
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        set via_top [expr {$via ne "NULL" ? [$via getTopLayer] : [[$box getTechVia] getTopLayer]}]
+        if {$via_top eq $top_metal2} {
+          odb::dbSBox_destroy $box
+        }
+        continue
+      }
+      if {[$box getTechLayer] ne $top_metal2} continue
+      set pieces {}
+      if {[$box xMin] < $left} {
+        lappend pieces [list [$box xMin] $left]
+      }
+      if {[$box xMax] > $right} {
+        lappend pieces [list $right [$box xMax]]
+      }
+      set low [$box yMin]
+      set high [$box yMax]
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      foreach piece $pieces {
+        odb::dbSBox_create $swire $top_metal2 [lindex $piece 0] $low [lindex $piece 1] $high $type
+      }
+    }
+  }
+}
+foreach trunk $trunks {
+  lassign $trunk net_name x1 y1 x2 y2
+  set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  odb::dbSBox_create $swire $top_metal2 $x1 $y1 $x2 $y2 STRIPE
 }
 
 # CHECKS
@@ -170,6 +204,26 @@ foreach first $boxes {
     lassign $second other other_layer u1 v1 u2 v2
     if {$other eq "VSS" && $other_layer eq $layer && $x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2} {
       error "power grid: VDD and VSS touch on $layer near ([expr {$x1 / $dbu}], [expr {$y1 / $dbu}])"
+    }
+  }
+}
+
+# No shape of the other net, via or wire, comes within TopMetal2's spacing of a trunk.
+set spacing [$top_metal2 getSpacing]
+foreach trunk $trunks {
+  lassign $trunk net_name x1 y1 x2 y2
+  set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+  foreach swire [[$block findNet $other] getSWires] {
+    foreach box [$swire getWires] {
+      set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+      foreach shape $shapes {
+        if {[$shape getTechLayer] ne $top_metal2} continue
+        if {[$shape xMax] + $spacing > $x1 && [$shape xMin] - $spacing < $x2 &&
+            [$shape yMax] + $spacing > $y1 && [$shape yMin] - $spacing < $y2} {
+          error "power grid: $other comes within [expr {$spacing / double($dbu)}] um of the $net_name trunk\
+            at x = [expr {($x1 + $x2) / 2.0 / $dbu}] um"
+        }
+      }
     }
   }
 }

@@ -13,8 +13,8 @@ set core_utilization 0.52
 set core_margin_x 10.08
 set core_margin_y 11.34
 set channel_height 200.0
-set vector_channel_height 60.0
-set vector_pair_gap 60.0
+set vector_channel_height 120.0
+set vector_pair_gap 120.0
 set macro_halo 20.0
 set north_outer_orientation R0
 set north_inner_orientation MX
@@ -30,12 +30,15 @@ set rail_width 0.44
 set strap_layer_macro Metal5
 set strap_width_macro 2.0
 set strap_pitch_macro 20.0
-set strap_width_vertical 4.0
-set strap_pitch_vertical 75.6
-set strap_width_horizontal 6.0
+set strap_width_vertical 5.0
+set strap_pitch_vertical 37.8
+set strap_width_horizontal 14.0
 set strap_pitch_horizontal 100.0
-set strap_pitch_channel 25.0
-set tap_width 20.0
+set strap_width_channel 10.0
+set strap_pitch_channel 50.0
+set trunk_width 30.0
+set trunk_spacing 4.0
+set trunk_depth 300.0
 set tap_depth 8.0
 
 # PLACEMENT

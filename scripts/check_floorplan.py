@@ -514,25 +514,27 @@ class Checker:
                     + (f" ({len(loose)} not, such as {loose[0]})" if loose else ""))
 
         def next_stops(net):
-            """Scan inputs and scan outputs that a net reaches through buffers."""
+            """Scan inputs and scan outputs that a net reaches through buffers and pairs of inverters."""
             stops = []
-            pending = [net]
+            pending = [(net, 0)]
             seen = set()
             while pending:
-                current = pending.pop()
-                if current in seen or current is None:
+                current, inverted = pending.pop()
+                if current is None or (current, inverted) in seen:
                     continue
-                seen.add(current)
+                seen.add((current, inverted))
                 for instance, pin in nets.get(current, []):
                     if instance == "PIN":
-                        if re.fullmatch(r"scan_out\\?\[\d+\\?\]", pin):
+                        if re.fullmatch(r"scan_out\\?\[\d+\\?\]", pin) and not inverted:
                             stops.append(("PIN", unescape(pin)))
                         continue
                     master = components[instance]["master"]
-                    if master == scan_flop and pin == "SCD":
+                    if master == scan_flop and pin == "SCD" and not inverted:
                         stops.append((instance, pin))
                     elif master.startswith(BUFFERS) and pin == "A":
-                        pending.append(net_of.get((instance, "X")))
+                        pending.append((net_of.get((instance, "X")), inverted))
+                    elif master.startswith("sg13g2_inv_") and pin == "A":
+                        pending.append((net_of.get((instance, "Y")), 1 - inverted))
             return stops
 
         chain_count = {"clk": 0, "pclk": 0}

@@ -1,0 +1,86 @@
+source flow/settings.tcl
+
+# LIBRARIES
+# Power is taken at the typical corner, 1.2 V and 25 C, where the limits are stated.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/$row_macro.lef
+read_lef $kit/sg13g2_sram/lef/$vector_macro.lef
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $kit/sg13g2_sram/lib/${row_macro}_typ_1p20V_25C.lib
+read_liberty $kit/sg13g2_sram/lib/${vector_macro}_typ_1p20V_25C.lib
+set_thread_count $::env(IR_THREADS)
+
+read_db $::env(IR_IN)
+set ::clock_tree_built 1
+read_sdc $::env(IR_SDC)
+
+# POWER
+# Wires are estimated from the technology LEF's values of one layer each. No set_layer_rc is given, so that
+# the drop, like sign-off's, uses the LEF's resistances for the grid and its vias.
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
+set_power_activity -global -activity $::env(IR_ACTIVITY)
+report_power > $::env(IR_OUT)/power.txt
+
+# CLOCK CELLS
+# Every cell that drives a clock net, registers and macros aside, is a clock cell: buffers, inverters and the
+# clock gates, which count as sequential.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set die_file [open $::env(IR_OUT)/die.txt w]
+puts $die_file [format "%.3f %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+close $die_file
+
+set clock_file [open $::env(IR_OUT)/clock_cells.tsv w]
+puts $clock_file "instance\tmaster\tx_um\ty_um"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ([$master isSequential] && [$master getName] ne $clock_gate_cell)} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set box [$inst getBBox]
+    puts $clock_file [format "%s\t%s\t%.3f\t%.3f" [$inst getName] [$master getName] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    break
+  }
+}
+close $clock_file
+
+# SUPPLY TAPS
+# The block pins of each supply net are its only sources, one square source on each pin.
+set supply 1.2
+foreach net_name {VDD VSS} volts [list $supply 0.0] {
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    error "ir report: $net_name has no block pin to feed it"
+  }
+  set sources [open $::env(IR_OUT)/$net_name.sources.csv w]
+  set count 0
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set size [expr {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) / double($dbu)}]
+      puts $sources [format "%.3f,%.3f,%.3f,%.3f" \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $size $volts]
+      incr count
+    }
+  }
+  close $sources
+  if {$count == 0} {
+    error "ir report: $net_name has a block pin without shapes"
+  }
+  puts "ir report: $net_name fed at $count taps"
+}
+
+# DROP
+foreach net_name {VDD VSS} volts [list $supply 0.0] {
+  set_pdnsim_net_voltage -net $net_name -voltage $volts
+  analyze_power_grid -net $net_name -vsrc $::env(IR_OUT)/$net_name.sources.csv \
+    -voltage_file $::env(IR_OUT)/$net_name.voltage.csv -error_file $::env(IR_OUT)/$net_name.errors.txt
+}
+puts "ir report: done"
