@@ -42,3 +42,12 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      -
      -
      - 557,576
+   * - :doc:`r04-first-signoff`
+     - c64d625
+     - whole sign-off
+     - +0.586
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - 795,398
