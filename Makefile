@@ -192,6 +192,11 @@ test-flow:
 	sh tests/test_check_floorplan.sh build/tests
 	sh tests/test_layout_checks.sh $(BUILD) build/tests
 
+test-own-checks: test-flow test-pgrid
+	sh tests/test_clock_report.sh $(BUILD)
+	sh tests/test_reset_x.sh
+	sh tests/test_scan_flush.sh $(BUILD)/final/mci.v $(BUILD)/scan_chains.txt
+
 # POWER INTEGRITY
 # Static drop at an assumed activity on the clock-tree database, fed at the supply taps alone.
 PGRID_THREADS ?= 4
@@ -216,3 +221,34 @@ clock-buffer-drop: $(IR_OUT)/ir_report.txt
 
 test-pgrid:
 	sh tests/test_ir_checks.sh build/tests/pgrid
+
+# OWN CHECKS
+# What sign-off does not measure: skew and insertion delay with the macros' clock pins, drop at every clock cell
+# at sign-off's virus power, the four-state reset simulation and the scan flush.
+SIGNOFF_OUT ?= build/signoff-full
+CLOCK_OUT ?= $(BUILD)/clocks
+
+.PHONY: clock-report signoff-clock-drop reset-x scan-flush own-checks
+
+clock-report: $(BUILD)/final/mci.gds
+	@mkdir -p $(CLOCK_OUT)
+	CLOCK_DEF=$(BUILD)/final/mci.def CLOCK_SPEF=$(BUILD)/eco.spef CLOCK_REPORT=$(CLOCK_OUT)/clocks.txt \
+	  CLOCK_SKEW_LIMIT=0.6 openroad -exit -no_init scripts/clock_report.tcl > $(LOGS)/clock_report.log 2>&1 || \
+	  { tail -n 12 $(LOGS)/clock_report.log; exit 1; }
+	@cat $(CLOCK_OUT)/clocks.txt
+
+signoff-clock-drop: $(BUILD)/final/mci.gds
+	@mkdir -p $(CLOCK_OUT)
+	CLOCK_DEF=$(BUILD)/final/mci.def CLOCK_CELLS=$(CLOCK_OUT)/clock_cells.tsv \
+	  openroad -exit -no_init scripts/signoff_clock_cells.tcl > $(LOGS)/clock_cells.log 2>&1
+	ln -sf $(abspath $(SIGNOFF_OUT))/ir/VDD.voltage.csv $(CLOCK_OUT)/VDD.voltage.csv
+	ln -sf $(abspath $(SIGNOFF_OUT))/ir/VSS.voltage.csv $(CLOCK_OUT)/VSS.voltage.csv
+	python3 scripts/clock_buffer_drop.py --ir $(CLOCK_OUT) --out $(CLOCK_OUT)/clock_cells_drop.tsv
+
+reset-x:
+	sh tests/test_reset_x.sh
+
+scan-flush: $(BUILD)/final/mci.gds
+	sh tests/test_scan_flush.sh $(BUILD)/final/mci.v $(BUILD)/scan_chains.txt
+
+own-checks: check-floorplan clock-report signoff-clock-drop reset-x scan-flush

@@ -35,22 +35,8 @@ set die_file [open $::env(IR_OUT)/die.txt w]
 puts $die_file [format "%.3f %.3f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
 close $die_file
 
-set clock_file [open $::env(IR_OUT)/clock_cells.tsv w]
-puts $clock_file "instance\tmaster\tx_um\ty_um"
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ([$master isSequential] && [$master getName] ne $clock_gate_cell)} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set box [$inst getBBox]
-    puts $clock_file [format "%s\t%s\t%.3f\t%.3f" [$inst getName] [$master getName] \
-      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    break
-  }
-}
-close $clock_file
+source scripts/clock_cells.tcl
+write_clock_cells $block $::env(IR_OUT)/clock_cells.tsv $clock_gate_cell
 
 # SUPPLY TAPS
 # The block pins of each supply net are its only sources, one square source on each pin.

@@ -1,0 +1,36 @@
+#!/bin/bash
+# The clock report must pass the final layout at the 0.6 ns budget, and fail at a budget below its skew and
+# without parasitics.
+set -uo pipefail
+build=${1:-build/flow}
+out=build/tests/clocks
+mkdir -p "$out"
+passed=0
+failed=0
+
+run() {
+  CLOCK_DEF=$build/final/mci.def CLOCK_SPEF=$1 CLOCK_REPORT=$out/clocks.txt CLOCK_SKEW_LIMIT=$2 \
+    openroad -exit -no_init scripts/clock_report.tcl > "$out/run.log" 2>&1
+}
+
+if run "$build/eco.spef" 0.6; then
+  passed=$((passed + 1))
+else
+  echo "clocks: the final layout fails at 0.6 ns"
+  failed=$((failed + 1))
+fi
+if run "$build/eco.spef" 0.2; then
+  echo "clocks: a 0.2 ns budget passes"
+  failed=$((failed + 1))
+else
+  passed=$((passed + 1))
+fi
+if run "$out/missing.spef" 0.6; then
+  echo "clocks: a missing parasitics file passes"
+  failed=$((failed + 1))
+else
+  passed=$((passed + 1))
+fi
+
+echo "clocks: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
