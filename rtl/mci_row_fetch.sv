@@ -307,7 +307,9 @@ module mci_row_fetch
     end
   end
 
-  assign col_word = col_entry[col_read_index];
+  // The index never passes the last entry, but codes 6 and 7 exist; they read entry 0, so that no read leaves the
+  // queue and the netlist is defined for every state.
+  assign col_word = col_entry[(col_read_index < 3'(COL_ENTRIES)) ? col_read_index : 3'd0];
   assign col_lane = col_word[16 * col_pixel[1:0] +: 16];
 
   always_ff @(posedge clk or negedge rst_n) begin
