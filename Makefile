@@ -188,7 +188,7 @@ signoff-early: $(BUILD)/detail_place.odb
 	signoff run signoff/mci.toml --early $(BUILD)/detail_place.def --out build/signoff-early-flow
 
 # TESTS OF THE FLOW'S OWN CHECKS
-test-flow:
+test-flow: $(BUILD)/clock_tree.odb
 	sh tests/test_check_floorplan.sh build/tests
 	sh tests/test_layout_checks.sh $(BUILD) build/tests
 
@@ -252,3 +252,6 @@ scan-flush: $(BUILD)/final/mci.gds
 	sh tests/test_scan_flush.sh $(BUILD)/final/mci.v $(BUILD)/scan_chains.txt
 
 own-checks: check-floorplan clock-report signoff-clock-drop reset-x scan-flush
+
+include tools/eqcheck.mk
+include ci.mk

@@ -7,6 +7,10 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
 # REPAIR
+# The flops keep the single drive of the scan swap until the clock tree is built, so that the chains stay one
+# scan flop type for the floorplan check.
+set_dont_use sg13g2_sdfrbp_2
+
 # Every switching port gets a buffer. Fan-out, slew and capacitance repair then also builds the trees of scan_en
 # and test_mode, which the mode's case analysis would else leave on their ports.
 buffer_ports
@@ -30,9 +34,7 @@ foreach port {scan_en test_mode} {
 detailed_placement
 
 # SETUP REPAIR
-# The flops keep the single drive of the scan swap until the clock tree is built.
 estimate_parasitics -placement
-set_dont_use sg13g2_sdfrbp_2
 repair_timing -setup
 unset_dont_use sg13g2_sdfrbp_2
 detailed_placement
@@ -42,8 +44,15 @@ global_connect
 report_worst_slack -max
 
 # CHECKS
+# An unconstrained endpoint or an unclocked register stops the flow here, and so does a supply pin off the grid.
+# A constraint that matches nothing is caught from the stage's log.
 check_tree scan_en 8
 check_tree test_mode 8
+if {![check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
+  error "detail place: the constraints leave endpoints unconstrained or registers unclocked"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 write_db $::env(FLOW_OUT)/detail_place.odb
 write_def $::env(FLOW_OUT)/detail_place.def

@@ -15,4 +15,10 @@ if [ "$status" -ne 0 ]; then
   echo "$stage failed with status $status, see $log" >&2
   exit "$status"
 fi
+# Objects that a constraint names and the design lacks are only warnings to the tools.
+if grep -q -E 'STA-0363|STA-0366|STA-0471' "$log"; then
+  grep -E 'STA-0363|STA-0366|STA-0471' "$log" | head -n 5 >&2
+  echo "$stage: a constraint matches nothing, see $log" >&2
+  exit 1
+fi
 echo "$stage done in $seconds s"

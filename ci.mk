@@ -1,0 +1,23 @@
+# CONTINUOUS INTEGRATION
+CI_OUT ?= build/ci
+CI_STEP = sh scripts/ci_step.sh $(CI_OUT)/times.tsv
+MODEL_TESTS = $(wildcard model/test_*.py)
+
+.PHONY: ci
+
+# Steps run in this order and the first that fails ends the run.
+ci:
+	@rm -f $(CI_OUT)/times.tsv
+ifneq ($(MODEL_TESTS),)
+	@$(CI_STEP) model python3 -m pytest model -q
+endif
+	@$(CI_STEP) function signoff run signoff/mci.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	@$(CI_STEP) place $(MAKE) place
+	@$(CI_STEP) equivalence $(MAKE) eqcheck
+	@$(CI_STEP) early signoff run signoff/mci.toml --early $(BUILD)/detail_place.def --out $(CI_OUT)/early
+# The layout checks among the flow's own tests read the clock tree database.
+	@$(CI_STEP) clock-tree $(MAKE) cts
+	@$(CI_STEP) flow-checks $(MAKE) test-flow check-floorplan
+	@awk -F '\t' '{ total += $$2; printf "%-12s %6d s\n", $$1, $$2 } END { printf "%-12s %6d s\n", "total", total }' \
+	  $(CI_OUT)/times.tsv
+	@echo "ci: $$(wc -l < $(CI_OUT)/times.tsv) passed, 0 failed"
