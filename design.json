@@ -59,6 +59,7 @@
       "tests/cases/virus.hex",
       "tests/cases/jumps.hex",
       "tests/cases/pan.hex",
+      "tests/cases/spread.hex",
       "tests/cases/extreme.hex",
       "tests/cases/random.hex",
       "tests/cases/stripes.hex"

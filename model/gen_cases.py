@@ -14,9 +14,10 @@ HEADER_WORDS = 32
 #       confidence, pattern, fill, refill starts that must give the same result
 CASES = {
     "workload": (s.SCENE_NATURAL, 11, 9, -3, s.VECTORS_NATURAL, 12, 24, 16, 1400, 2083, 0x44, 0x01000021, 0x8010),
-    "virus": (s.SCENE_VIRUS, 21, 0, 0, s.VECTORS_VIRUS, 22, 43, 24, 1373, 1400, 0x53, 0x00400021, 0x8010),
-    "jumps": (s.SCENE_NATURAL, 31, 0, 0, s.VECTORS_JUMPS, 32, 37, 16, 1400, 1800, 0x33, 0x01000021, 0x8010),
+    "virus": (s.SCENE_VIRUS, 21, 0, 0, s.VECTORS_VIRUS, 22, 43, 25, 1373, 1400, 0x77, 0x00400021, 0x8010),
+    "jumps": (s.SCENE_NATURAL, 31, 0, 0, s.VECTORS_JUMPS, 32, 37, 16, 1400, 1800, 0x71, 0x01000021, 0x8010),
     "pan": (s.SCENE_NATURAL, 41, 3, 0, s.VECTORS_PAN, 42, 32, 12, 1400, 1800, 0x44, 0x01000021, 0x8010),
+    "spread": (s.SCENE_NATURAL, 81, 2, -6, s.VECTORS_NATURAL, 82, 20, 10, 1400, 1400, 0x07, 0x01000021, 0x8010),
     "extreme": (s.SCENE_NOISE, 51, 0, 0, s.VECTORS_EXTREME, 52, 64, 8, 1400, 1800, 0x44, 0x01000021, 0x2377),
     "random": (s.SCENE_NATURAL, 61, 0, 0, s.VECTORS_RANDOM, 62, 0, 9, 1400, 1800, 0x22, 0x00800031, 0x8010),
     "stripes": (s.SCENE_STRIPES, 71, 8, 0, s.VECTORS_PAN, 72, 32, 12, 1400, 1800, 0x44, 0x01000021, 0x8010),

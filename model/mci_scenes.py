@@ -115,7 +115,7 @@ def vector(kind, seed, bx, by, phase, mvx, mvy):
         return pack_vector(EXTREME_VX[h & 7], EXTREME_VY[(h >> 3) & 7], (h >> 6) & 0xFFF)
     if kind == VECTORS_VIRUS:
         vx = sext(h, 9)
-        while not offsets_aligned(phase, vx):
+        while not offsets_aligned(phase, vx) or ((vx + 8) >> 4) % 2 != bx % 2:
             vx += 1
         vy = sext(h >> 9, 4)
         while not rows_shared(phase, vy):

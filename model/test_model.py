@@ -122,3 +122,9 @@ def test_virus_vectors_read_four_words_per_footprint_row():
     rows, blocks = all_readable(8)
     reads = m.line_reads(vectors, config, rows, blocks, 8)
     assert reads > 2 * (m.ROW_WORDS + 160 * 8)
+
+
+def test_virus_vectors_change_at_every_block():
+    vectors = s.vector_rows(s.VECTORS_VIRUS, 9, LINES, 43)
+    for row in vectors:
+        assert all(row[bx] & 0x3FFFF != row[bx - 1] & 0x3FFFF for bx in range(1, m.BLOCK_COLUMNS))

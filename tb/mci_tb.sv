@@ -20,7 +20,13 @@ module mci_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  initial forever #10.0 pclk = ~pclk;
+  // Start pclk 3.33 ns late so that no pclk edge, and no APB input change 1 ns after one, falls on a clk edge,
+  // which lie on multiples of 50 ps. Verilator loses the edge triggers of a clock when a process resumed by a
+  // delay starts waiting on that clock in the time step in which the clock changes.
+  initial begin
+    #3.33;
+    forever #10.0 pclk = ~pclk;
+  end
 
   // DEVICE UNDER TEST
 
@@ -53,6 +59,7 @@ module mci_tb;
   logic        pready;
   logic        pslverr;
   logic [7:0]  scan_out;
+  logic        test_mode = 1'b0;
 
   initial begin
     for (int f = 0; f < 2; f++) begin
@@ -99,7 +106,7 @@ module mci_tb;
     .pready         (pready),
     .pslverr        (pslverr),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (8'd0),
     .scan_out       (scan_out)
   );
@@ -585,6 +592,20 @@ module mci_tb;
   bit     line_cut = 1'b0;
   logic [31:0] line_crcs [$];
 
+  // Power window
+  // The active pixels of the line with the most row macro reads and stream words under its pixels, the last of
+  // equals. In the virus run that is line 8. Away from the frame edges every footprint row of it reads four
+  // words and shares its macro with the co-located row, and the refills of row 11 and block row 3 run under its
+  // first pixels.
+  int     line_words;
+  realtime line_first_ns;
+  int     window_line = -1;
+  int     window_activity = -1;
+  int     window_reads;
+  int     window_words;
+  realtime window_start_ns;
+  realtime window_end_ns;
+
   // CORE MONITOR AND STREAM SOURCES
 
   bit     verbose = 1'b0;
@@ -632,7 +653,16 @@ module mci_tb;
                        pix_valid, pix_sof, pix_sol, pix_eol, pix_data, expected[x]));
       end
       line_crc = crc32_byte(crc32_byte(line_crc, pix_data[7:0]), pix_data[15:8]);
+      if (x == 0) line_first_ns = $realtime - period_ns / 2.0;
       if (x == FRAME_WIDTH - 1) begin
+        if (expected_reads + line_words >= window_activity) begin
+          window_activity = expected_reads + line_words;
+          window_line = line_y;
+          window_reads = expected_reads;
+          window_words = line_words;
+          window_start_ns = line_first_ns;
+          window_end_ns = $realtime + period_ns / 2.0;
+        end
         line_crcs.push_back(~line_crc);
         fallback_count = (fallback_count + expected_fallback) & 16'hFFFF;
         colocated_count = (colocated_count + expected_colocated) & 16'hFFFF;
@@ -749,6 +779,7 @@ module mci_tb;
     end
     if (valid_now && ready === 1'b1) begin
       receive(s, at, data_now, sof_now, sol_now);
+      if (line_pending && at >= line_edge + LINE_LATENCY && at < line_edge + LINE_LATENCY + FRAME_WIDTH) line_words++;
       if (src_junk_left[s] > 0) begin
         src_junk_left[s]--;
       end else begin
@@ -761,8 +792,15 @@ module mci_tb;
     end
   endfunction
 
+  longint monitor_cycle = 0;
+
   always @(negedge clk) begin
     c = cycle;
+
+    // Every later check would be a cycle out after a lost clock edge
+    if (c != monitor_cycle + 1) fail($sformatf("monitor ran at edge %0d after edge %0d", c, monitor_cycle));
+    monitor_cycle = c;
+
     ready_seen[0] = row0_ready;
     ready_seen[1] = row1_ready;
     ready_seen[2] = vec_ready;
@@ -771,7 +809,7 @@ module mci_tb;
     if (rst_n !== 1'b1) begin
       core_reset();
     end else if (rst_last !== 1'b1) begin
-      live_edge = c + 3;
+      live_edge = c + (test_mode ? 1 : 3);
     end
     rst_last = rst_n;
 
@@ -788,6 +826,7 @@ module mci_tb;
       line_pending = 1'b1;
       line_edge = c + 1;
       line_crc = 32'hFFFFFFFF;
+      line_words = 0;
     end
   end
 
@@ -1113,7 +1152,7 @@ module mci_tb;
 
   longint reads_cycles = 1;
 
-  task automatic print_figures(bit reads);
+  task automatic print_figures(bit power);
     if (figure_lines == 0) begin
       fail("no complete line in the run");
       return;
@@ -1121,7 +1160,12 @@ module mci_tb;
     $display("FIGURE pixels_per_kcycle %0d", pixels_per_kcycle_min);
     $display("FIGURE first_pixel_cycles %0d", latency_max);
     $display("FIGURE first_pixel_spread_cycles %0d", latency_max - latency_min);
-    if (reads) $display("FIGURE sram_reads_per_kcycle %0d", reads_total * 1000 / reads_cycles);
+    if (!power) return;
+    $display("FIGURE sram_reads_per_kcycle %0d", reads_total * 1000 / reads_cycles);
+    $display("power window: line %0d with %0d row macro reads and %0d stream words", window_line, window_reads,
+             window_words);
+    $display("FIGURE active_start_ns %0.2f", window_start_ns);
+    $display("FIGURE active_end_ns %0.2f", window_end_ns);
   endtask
 
   // TESTS
@@ -1151,14 +1195,14 @@ module mci_tb;
     if (frame_edge != at) fail($sformatf("frame start at edge %0d was not taken", at));
   endtask
 
-  task automatic test_cases(string names [], bit reads);
+  task automatic test_cases(string names [], bit power);
     int lines;
     int period;
     foreach (names[i]) begin
       run_case(names[i], lines, period);
       reads_cycles = longint'(lines) * period;
     end
-    print_figures(reads);
+    print_figures(power);
   endtask
 
   task automatic test_reset();
@@ -1213,6 +1257,18 @@ module mci_tb;
     commit();
     new_frame(cycle + 4);
     run_lines(frame_edge + 1400, 2, period);
+    check_status();
+
+    // Test mode bypasses the reset synchronizers, so the release edge already takes a strobe. Test mode ends
+    // only once the synchronizers have released too, since it would otherwise assert their reset again.
+    test_mode = 1'b1;
+    core_reset_pulse(2);
+    release_edge = cycle + 1;
+    strobe(1'b1, 1'b0, release_edge);
+    if (frame_edge != release_edge) fail("frame start at the release edge in test mode was not taken");
+    clk_wait_until(release_edge + 4);
+    test_mode = 1'b0;
+    run_lines(frame_edge + 1400, 1, period);
     check_status();
     print_figures(1'b0);
   endtask
@@ -1326,6 +1382,8 @@ module mci_tb;
     cfg = CONFIG_RESET;
     cfg.phase = 3;
     cfg.frame_lines = 24;
+    cfg.fill_y = 8'hA7;
+    cfg.fill_c = 8'h3B;
     set_scene(SCENE_NATURAL, seed, 4, 10, VECTORS_NATURAL, seed + 3, 3, 24);
     write_config(cfg);
     commit();
@@ -1359,6 +1417,16 @@ module mci_tb;
     src_delay[1] = 0;
     stall_from[1] = NEVER;
     stall_to[1] = NEVER;
+    check_status();
+
+    // Both frames late: lines 0 and 1 have neither co-located row and take FILL
+    src_delay[0] = 3000;
+    src_delay[1] = 3000;
+    new_frame(cycle + 4);
+    run_lines(frame_edge + 1400, 4, 1800);
+    src_delay[0] = 0;
+    src_delay[1] = 0;
+    if (colocated_count != 2 * FRAME_WIDTH) fail($sformatf("%0d pixels took FILL, not two lines", colocated_count));
     check_status();
 
     // Random stalls on every stream at the minimum line period
@@ -1482,7 +1550,7 @@ module mci_tb;
     case (name)
       "workload": test_cases('{"workload"}, 1'b1);
       "virus": test_cases('{"virus"}, 1'b1);
-      "motion": test_cases('{"jumps", "pan"}, 1'b0);
+      "motion": test_cases('{"jumps", "pan", "spread"}, 1'b0);
       "edges": test_cases('{"extreme", "random", "stripes"}, 1'b0);
       "reset": test_reset();
       "presetn": test_presetn();

@@ -179,7 +179,7 @@ package mci_tb_pkg;
       VECTORS_EXTREME: return pack_vector(extreme_vx[h & 7], extreme_vy[(h >> 3) & 7], (h >> 6) & 32'hFFF);
       VECTORS_VIRUS: begin
         vx = sext(h, 9);
-        while (!offsets_aligned(phase, vx)) vx++;
+        while (!offsets_aligned(phase, vx) || (((vx + 8) >>> 4) & 1) != (bx & 1)) vx++;
         vy = sext(h >> 9, 4);
         while (!rows_shared(phase, vy)) vy = vy < 8 ? vy + 1 : -8;
         return pack_vector(vx, vy, h >> 18);
