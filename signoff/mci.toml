@@ -62,3 +62,10 @@ scheme = "qualified"
 from = ["u_cfg_cdc.status_snapshot"]
 to = ["u_apb_regs.status_copy"]
 reason = "the status snapshot is held while the status request and acknowledge are high, and the APB side loads it only on the synchronized acknowledge"
+
+# POWER WINDOW
+# Power and drop are taken over one line's active pixels of the virus run, which the bench marks, because an
+# average over whole lines includes the blanking and understates the drop during active video.
+[power]
+from_ns = "active_start_ns"
+to_ns = "active_end_ns"
