@@ -69,3 +69,15 @@ reason = "the status snapshot is held while the status request and acknowledge a
 [power]
 from_ns = "active_start_ns"
 to_ns = "active_end_ns"
+
+# OUTLINE
+# Frozen with the RTL at commit 5c27288: the specification's 1.6:1 and 52% give this die for that netlist.
+[[goal]]
+figure = "die_width_um"
+min = 2908.7
+max = 2908.9
+
+[[goal]]
+figure = "die_height_um"
+min = 1817.9
+max = 1818.1
