@@ -11,7 +11,7 @@ ci:
 ifneq ($(MODEL_TESTS),)
 	@$(CI_STEP) model python3 -m pytest model -q
 endif
-	@$(CI_STEP) function signoff run signoff/mci.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	@$(CI_STEP) function signoff run signoff/mci.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	@$(CI_STEP) place $(MAKE) place
 	@$(CI_STEP) equivalence $(MAKE) eqcheck
 	@$(CI_STEP) early signoff run signoff/mci.toml --early $(BUILD)/detail_place.def --out $(CI_OUT)/early
