@@ -23,7 +23,7 @@ The covering runs are the testbench runs named by their plusargs (``+test=NAME``
      - The streams carried no framing. ``rst_n`` alone during the refill of row 10 at word 200 leaves every later row taken at an offset.
      - serious
      - ``_sof`` and ``_sol`` mark the first word of a frame and of a row. After a reset a receiver waits for the next frame start and hunts for ``_sof``. A framing error ends that stream's frame (R2-2).
-     - ``+test=reset_core`` (reset in mid-refill), ``+test=framing`` (dropped word)
+     - ``+test=reset`` (reset in mid-refill), ``+test=framing`` (dropped word)
    * - DR-3
      - Frame start had no stated lead, so with the frame start in the same cycle as line 0 the co-located row 0 is read before it is loaded.
      - serious
@@ -33,7 +33,7 @@ The covering runs are the testbench runs named by their plusargs (``+test=NAME``
      - ``presetn`` alone during a configuration transfer lets the core sample shadow values that are being reset, possibly a mix of bits.
      - serious
      - At a commit the shadow values go into a transfer register that no reset clears and that APB cannot write while the request or acknowledge is high. A commit in transfer takes effect whole or not at all, and ``COMMIT_FRAME`` tells which.
-     - ``+test=reset_apb`` (``presetn`` in each cycle of a transfer, from a random start state)
+     - ``+test=presetn`` (``presetn`` in each cycle of a transfer, from a random start state)
    * - DR-5
      - The co-located look-ahead reads unwritten words beyond column 1365, so detector sums and the last pixels of a line are unknown.
      - serious
@@ -53,7 +53,7 @@ The covering runs are the testbench runs named by their plusargs (``+test=NAME``
      - The plan said both that every port is registered at its pin and that ``prdata`` is loaded at the end of the setup phase.
      - minor
      - APB inputs feed the decode directly (11 ns). ``prdata``, ``pready`` and ``pslverr`` are registered. ``pready`` is low during the APB reset.
-     - ``+test=apb`` (back-to-back accesses), ``+test=reset_apb`` (an access in the first cycle after ``presetn``)
+     - ``+test=apb`` (back-to-back accesses), ``+test=presetn`` (an access in the first cycle after ``presetn``)
    * - DR-9
      - Hold into the macros was given as 0.85 ns. The slow Liberty gives 0.92 to 1.11 ns at 0.19 ns clock slew, and the fast corner about 0.4 ns.
      - minor
@@ -83,7 +83,7 @@ The covering runs are the testbench runs named by their plusargs (``+test=NAME``
      - After ``rst_n`` alone the core runs on reset values while the APB registers read back the committed ones.
      - minor
      - ``STATUS.CONFIGURED`` reads 0 until a commit takes effect after the core reset, and software commits again.
-     - ``+test=reset_core`` (register reads after the reset)
+     - ``+test=reset`` (register reads after the reset)
    * - R2-1
      - Virus power averaged over whole lines includes the blanking, about 0.83 of the active power, so a map that meets 1.6% means about 1.93% during active video.
      - serious
