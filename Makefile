@@ -256,3 +256,4 @@ own-checks: check-floorplan clock-report signoff-clock-drop reset-x scan-flush
 include tools/eqcheck.mk
 include ci.mk
 include power.mk
+include irmaps.mk

@@ -74,6 +74,26 @@ def read_power(path):
     raise ReportError(f"{path}: no total power line")
 
 
+def read_annotation(path):
+    if not os.path.isfile(path):
+        raise ReportError(f"{path}: missing")
+    counts = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, start=1):
+            if line.startswith("Unannotated pins:"):
+                break
+            fields = line.split()
+            if len(fields) != 2 or not fields[1].isdigit():
+                raise ReportError(f"{path}:{number}: unparsable line {line.strip()!r}")
+            counts[fields[0]] = int(fields[1])
+    for source in ("vcd", "unannotated"):
+        if source not in counts:
+            raise ReportError(f"{path}: no count of {source} pins")
+    if counts["vcd"] == 0:
+        raise ReportError(f"{path}: the dump gives no pin of the design an activity")
+    return counts
+
+
 def read_die(path):
     if not os.path.isfile(path):
         raise ReportError(f"{path}: missing")
@@ -165,13 +185,16 @@ def draw_map(path, rail, rows, sources, die, full_scale_mv, worst_mv, bin_um=4.0
 
 
 # REPORT
-def analyze(out, limit_pct, scale, scaled_limit_pct, full_scale_pct, taps):
+def analyze(out, limit_pct, scale, scaled_limit_pct, full_scale_pct, taps, vcd):
     die = read_die(os.path.join(out, "die.txt"))
     power_w = read_power(os.path.join(out, "power.txt"))
     lines = []
     failures = []
     lines.append(f"power {power_w * 1000:.1f} mW at the typical corner, read from {out}/power.txt, "
                  f"each rail fed at its {taps} taps alone")
+    if vcd:
+        counts = read_annotation(os.path.join(out, "annotation.txt"))
+        lines.append(f"activity from {vcd}: {counts['vcd']} pins from the dump, {counts['unannotated']} pins without")
     lines.append("rail  worst_mv  worst_pct  limit_pct  at_x_um  at_y_um  instance  "
                  f"scaled_{scale:g}x_pct  scaled_limit_pct  result")
     for rail in RAILS:
@@ -195,13 +218,14 @@ def analyze(out, limit_pct, scale, scaled_limit_pct, full_scale_pct, taps):
 
 def run_tool(arguments):
     os.makedirs(arguments.out, exist_ok=True)
-    for name in ("power.txt", "die.txt", "clock_cells.tsv") + tuple(
+    for name in ("power.txt", "die.txt", "clock_cells.tsv", "annotation.txt") + tuple(
             f"{rail}.{kind}" for rail in RAILS for kind in ("voltage.csv", "sources.csv")):
         path = os.path.join(arguments.out, name)
         if os.path.exists(path):
             os.remove(path)
     environment = dict(os.environ, IR_IN=arguments.db, IR_SDC=arguments.sdc, IR_ACTIVITY=str(arguments.activity),
-                       IR_OUT=arguments.out, IR_THREADS=str(arguments.threads))
+                       IR_OUT=arguments.out, IR_THREADS=str(arguments.threads), IR_SPEF=arguments.spef or "",
+                       IR_VCD=arguments.vcd or "", IR_SCOPE=arguments.scope)
     log_path = os.path.join(arguments.out, "ir_report.log")
     with open(log_path, "w") as log:
         status = subprocess.call(shlex.split(arguments.tool) + [arguments.script], stdout=log, stderr=subprocess.STDOUT,
@@ -220,6 +244,9 @@ def main():
     parser.add_argument("--db", help="database with cells and grid")
     parser.add_argument("--sdc", default="constraints/mci_func.sdc")
     parser.add_argument("--activity", type=float, default=0.5)
+    parser.add_argument("--spef", help="parasitics of a routed layout; without it wires are estimated")
+    parser.add_argument("--vcd", help="dump whose activity replaces --activity")
+    parser.add_argument("--scope", default="TOP/mci_power_tb/bench/dut", help="scope of the design in the dump")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=1800.0)
     parser.add_argument("--limit-pct", type=float, default=1.6)
@@ -233,9 +260,12 @@ def main():
         if arguments.tool:
             if not arguments.db or not os.path.isfile(arguments.db):
                 raise ReportError(f"database {arguments.db} missing")
+            for kind, path in (("SPEF", arguments.spef), ("dump", arguments.vcd)):
+                if path and not os.path.isfile(path):
+                    raise ReportError(f"{kind} {path} missing")
             run_tool(arguments)
         lines, failures = analyze(arguments.out, arguments.limit_pct, arguments.scale, arguments.scaled_limit_pct,
-                                  arguments.full_scale_pct, arguments.taps)
+                                  arguments.full_scale_pct, arguments.taps, arguments.vcd)
     except (ReportError, subprocess.TimeoutExpired) as error:
         print(f"ir_report: FAIL: {error}", file=sys.stderr)
         return 2

@@ -12,17 +12,34 @@ read_liberty $kit/sg13g2_sram/lib/${row_macro}_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/${vector_macro}_typ_1p20V_25C.lib
 set_thread_count $::env(IR_THREADS)
 
-read_db $::env(IR_IN)
+# OpenROAD cannot read the layout tool's database, so a DEF is read where one is given.
+if {[file extension $::env(IR_IN)] eq ".def"} {
+  read_def $::env(IR_IN)
+} else {
+  read_db $::env(IR_IN)
+}
 set ::clock_tree_built 1
 read_sdc $::env(IR_SDC)
 
 # POWER
-# Wires are estimated from the technology LEF's values of one layer each. No set_layer_rc is given, so that
-# the drop, like sign-off's, uses the LEF's resistances for the grid and its vias.
+# Wires are estimated from the technology LEF's values of one layer each, unless a routed layout brings its
+# SPEF. No set_layer_rc is given, so that the drop, like sign-off's, uses the LEF's resistances for the grid
+# and its vias.
 set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal4
-estimate_parasitics -placement
-set_power_activity -global -activity $::env(IR_ACTIVITY)
+if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {
+  read_spef $::env(IR_SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# A dump, where one is given, sets the activity of every pin that it names in place of the assumed activity.
+if {[info exists ::env(IR_VCD)] && $::env(IR_VCD) ne ""} {
+  read_vcd -scope $::env(IR_SCOPE) $::env(IR_VCD)
+  report_activity_annotation -report_unannotated > $::env(IR_OUT)/annotation.txt
+} else {
+  set_power_activity -global -activity $::env(IR_ACTIVITY)
+}
 report_power > $::env(IR_OUT)/power.txt
 
 # CLOCK CELLS
