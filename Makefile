@@ -257,3 +257,4 @@ include tools/eqcheck.mk
 include ci.mk
 include power.mk
 include irmaps.mk
+include views.mk

@@ -51,3 +51,12 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 0
      - 795,398
+   * - :doc:`r05-ir-maps`
+     - 5ad9175
+     - IR at both workloads
+     - +0.745
+     - 0
+     - +0.091
+     - 0
+     - 0
+     -

@@ -1,0 +1,91 @@
+# HAND-OFF VIEWS
+VIEWS_IN ?= $(BUILD)/final
+VIEWS_SPEF ?= $(BUILD)/eco.spef
+VIEWS_OUT ?= $(BUILD)/views
+VIEWS_WORK ?= $(BUILD)/views_work
+VIEWS_LOGS ?= $(VIEWS_WORK)/logs
+VIEWS_THREADS ?= 4
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/mci_$(corner).lib)
+VIEW_FILES = $(VIEWS_OUT)/mci.lef $(VIEW_LIBS) $(VIEWS_OUT)/mci.v $(VIEWS_OUT)/mci.spef $(VIEWS_OUT)/mci.sdc \
+  $(VIEWS_OUT)/mci.gds
+VIEW_SCRIPTS = flow/views.tcl flow/settings.tcl /opt/signoff/sdc.tcl
+
+.PHONY: views check-views pin-order test-views
+
+# A SPEF or a constraint that misses objects of the netlist only warns, so a timing warning stops the views.
+# The timing model also warns that it leaves out the bounds between clk and pclk. That warning stands: the
+# bounds lie between registers of the two clocks, and the view check sees that each port's arcs keep to the
+# clock of its own delays.
+define check_view_log
+@if grep -E '^\[(WARNING STA|ERROR)' $(1); then echo "views: timing warnings in $(1)" >&2; exit 1; fi
+endef
+
+views: check-views
+
+check-views: $(VIEWS_WORK)/check_views.txt
+
+# The timing views come from a copy of the functional constraints without set_driving_cell: the model would
+# otherwise count the driving cell's delay into every arc of the port.
+$(VIEWS_WORK)/mci_func_views.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS_WORK)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.part
+	@if grep -n 'set_driving_cell' $@.part; then echo "views: set_driving_cell left in $@" >&2; exit 1; fi
+	@mv $@.part $@
+
+$(VIEWS_OUT)/mci_%.lib: $(VIEWS_IN)/mci.def $(VIEWS_SPEF) $(VIEWS_WORK)/mci_func_views.sdc $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS_OUT)
+	@FLOW_IN=$(VIEWS_IN)/mci.odb FLOW_SPEF=$(VIEWS_SPEF) FLOW_SDC=$(VIEWS_WORK)/mci_func_views.sdc \
+	  FLOW_CORNERS=$(firstword $(subst _, ,$*)) FLOW_LIB=$@ FLOW_THREADS=$(VIEWS_THREADS) \
+	  $(RUN) views_$* $(VIEWS_LOGS)/views_$*.log $(LAYOUT) flow/views.tcl
+	$(call check_view_log,$(VIEWS_LOGS)/views_$*.log)
+
+# The abstract and the constraints come from one session with the corners of the layout stages. The written
+# constraints name the slow library in set_driving_cell, which a session at another corner lacks, so the name
+# is taken out.
+$(VIEWS_OUT)/mci.lef $(VIEWS_OUT)/mci.sdc &: $(VIEWS_IN)/mci.def $(VIEWS_SPEF) $(FUNC_SDC) $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)
+	@FLOW_IN=$(VIEWS_IN)/mci.odb FLOW_SPEF=$(VIEWS_SPEF) FLOW_SDC=$(FUNC_SDC) FLOW_CORNERS="slow fast" \
+	  FLOW_LEF=$(VIEWS_OUT)/mci.lef FLOW_SDC_OUT=$(VIEWS_WORK)/mci_written.sdc FLOW_THREADS=$(VIEWS_THREADS) \
+	  $(RUN) views_abstract $(VIEWS_LOGS)/views_abstract.log $(LAYOUT) flow/views.tcl
+	$(call check_view_log,$(VIEWS_LOGS)/views_abstract.log)
+	sed 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(VIEWS_WORK)/mci_written.sdc > $(VIEWS_OUT)/mci.sdc
+
+$(VIEWS_OUT)/mci.v: $(VIEWS_IN)/mci.def
+	@mkdir -p $(VIEWS_OUT)
+	cp $(VIEWS_IN)/mci.v $@
+
+$(VIEWS_OUT)/mci.spef: $(VIEWS_IN)/mci.def $(VIEWS_SPEF)
+	@mkdir -p $(VIEWS_OUT)
+	cp $(VIEWS_SPEF) $@
+
+$(VIEWS_OUT)/mci.gds: $(VIEWS_IN)/mci.gds
+	@mkdir -p $(VIEWS_OUT)
+	cp $< $@
+
+# OpenSTA reads the netlist, the parasitics and the constraints at each corner, apart from the layout tools.
+# The committed pin order must be that of the final DEF.
+$(VIEWS_WORK)/check_views.txt: $(VIEW_FILES) $(VIEWS_WORK)/mci_func_views.sdc scripts/check_views.py \
+  scripts/pin_order.py scripts/check_view_sdc.tcl rtl/mci.sv doc/pins.rst
+	python3 scripts/check_views.py --rtl rtl/mci.sv --settings flow/settings.tcl --def $(VIEWS_IN)/mci.def \
+	  --sdc $(VIEWS_WORK)/mci_func_views.sdc --views $(VIEWS_OUT) \
+	  $(foreach corner,$(VIEW_CORNERS),--lib $(firstword $(subst _, ,$(corner)))=$(VIEWS_OUT)/mci_$(corner).lib) \
+	  > $@.part || { cat $@.part; exit 1; }
+	@for corner in $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst _, ,$(corner)))); do \
+	  VIEWS=$(VIEWS_OUT) VIEW_CORNER=$$corner sta -no_splash -exit scripts/check_view_sdc.tcl \
+	    > $(VIEWS_LOGS)/view_sdc_$$corner.log 2>&1 || { tail -n 25 $(VIEWS_LOGS)/view_sdc_$$corner.log; exit 1; }; \
+	  grep '^view sdc:' $(VIEWS_LOGS)/view_sdc_$$corner.log >> $@.part; \
+	done
+	python3 scripts/pin_order.py --def $(VIEWS_IN)/mci.def --out $(VIEWS_WORK)/pins.rst > /dev/null
+	@cmp -s $(VIEWS_WORK)/pins.rst doc/pins.rst || { cat $@.part; \
+	  echo "views: doc/pins.rst is not the pin order of $(VIEWS_IN)/mci.def, see make pin-order" >&2; exit 1; }
+	@mv $@.part $@
+	@cat $@
+
+# PIN ORDER
+pin-order: $(VIEWS_IN)/mci.def
+	python3 scripts/pin_order.py --def $< --out doc/pins.rst
+
+# TEST OF THE VIEW CHECKS
+test-views: $(VIEWS_WORK)/check_views.txt
+	bash tests/test_check_views.sh $(VIEWS_OUT) $(VIEWS_IN)/mci.def $(VIEWS_WORK)/mci_func_views.sdc build/tests/views
