@@ -60,3 +60,12 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 0
      -
+   * - :doc:`r06-signoff-pass`
+     - df9a412
+     - whole sign-off, PASS
+     - +0.696
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 797,104
