@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. WNS and TNS are setup at the slow corner in ``func``, hold is the worst hold slack over the corners that the run timed, all in ns. Area is standard-cell area in um2 after the stage.
+One row for each run that decided something. WNS and TNS are setup at the slow corner in ``func``, hold is the worst hold slack over the corners that the run timed, all in ns. Area is standard-cell area in um2 after the stage. Overflow counts the global router's gcell edges over their capacity after the layer adjustments, which still had free tracks; the detailed router then left no violation.
 
 .. list-table::
    :header-rows: 1
@@ -66,6 +66,6 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - +0.696
      - 0
      - +0.085
-     - 0
+     - 56 edges
      - 0
      - 797,104
