@@ -183,6 +183,7 @@ signoff: all
 	@mkdir -p build
 	flock build/signoff.lock signoff run signoff/mci.toml --out build/signoff-full < /dev/null > build/signoff-full.log 2>&1; \
 	  status=$$?; tail -n 1 build/signoff-full.log; exit $$status
+	$(MAKE) own-checks power-ratio-final
 
 signoff-early: $(BUILD)/detail_place.odb
 	signoff run signoff/mci.toml --early $(BUILD)/detail_place.def --out build/signoff-early-flow

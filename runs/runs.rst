@@ -69,3 +69,12 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 56 edges
      - 0
      - 797,104
+   * - :doc:`r07-last-placement`
+     - df9a412
+     - detailed placement
+     - +0.704
+     - 0
+     - -0.593
+     -
+     -
+     -
