@@ -80,6 +80,7 @@ module mci
   mci_apb_regs u_apb_regs (
     .pclk            (pclk),
     .presetn         (apb_rst_n),
+    .port_presetn    (presetn),
     .scan_en         (scan_en),
     .psel            (psel),
     .pwrite          (pwrite),
@@ -141,6 +142,7 @@ module mci
   mci_line_ctrl u_line_ctrl (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (rst_n),
     .scan_en           (scan_en),
     .tc_frame_start    (tc_frame_start),
     .tc_line_start     (tc_line_start),
@@ -469,6 +471,7 @@ module mci
   mci_blend u_blend (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .port_rst_n        (rst_n),
     .cfg               (cfg),
     .line_y            (line_y),
     .col_valid_prev    (col_valid_prev),

@@ -4,6 +4,7 @@ module mci_apb_regs
 (
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        port_presetn,    // reset pin, for the response registers
   input  logic        scan_en,
 
   // APB
@@ -203,8 +204,10 @@ module mci_apb_regs
   end
 
   // APB RESPONSE
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
+  // The response registers are cleared by the reset pin at the edge that samples it low, so that pready changes
+  // only at clock edges and the pin's path to it is timed. They stay clear until the slave leaves its reset.
+  always_ff @(posedge pclk) begin
+    if (!port_presetn || !presetn) begin
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= '0;

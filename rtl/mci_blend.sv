@@ -4,6 +4,7 @@ module mci_blend
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,      // reset pin, for the output register
   input  mci_config_t cfg,
   input  logic [9:0]  line_y,
 
@@ -161,13 +162,21 @@ module mci_blend
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_delay <= '0;
+    end else begin
+      valid_delay <= {valid_delay[1:0], pix_valid_v};
+    end
+  end
+
+  // The output register is cleared by the reset pin at the edge that samples it low, so that the outputs change
+  // only at clock edges and the pin's path to them is timed.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       pix_valid <= 1'b0;
       pix_sof <= 1'b0;
       pix_sol <= 1'b0;
       pix_eol <= 1'b0;
       pix_data <= '0;
     end else begin
-      valid_delay <= {valid_delay[1:0], pix_valid_v};
       pix_valid <= valid_delay[2];
       pix_sol <= valid_delay[2] & ~pix_valid;
       pix_sof <= valid_delay[2] & ~pix_valid & (line_y == 10'd0);

@@ -4,6 +4,7 @@ module mci_line_ctrl
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,      // reset pin, for the ready registers
   input  logic        scan_en,
   input  logic        tc_frame_start,
   input  logic        tc_line_start,
@@ -201,6 +202,7 @@ module mci_line_ctrl
   ) u_rx_row0 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .port_rst_n    (port_rst_n),
     .valid         (row0_valid),
     .sof           (row0_sof),
     .sol           (row0_sol),
@@ -226,6 +228,7 @@ module mci_line_ctrl
   ) u_rx_row1 (
     .clk           (clk),
     .rst_n         (rst_n),
+    .port_rst_n    (port_rst_n),
     .valid         (row1_valid),
     .sof           (row1_sof),
     .sol           (row1_sol),
@@ -251,6 +254,7 @@ module mci_line_ctrl
   ) u_rx_vec (
     .clk           (clk),
     .rst_n         (rst_n),
+    .port_rst_n    (port_rst_n),
     .valid         (vec_valid),
     .sof           (vec_sof),
     .sol           (vec_sol),

@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, release after two clock edges, bypassed in test mode.
+// Reset synchronizer: the pin is sampled, so the reset asserts and releases at clock edges; test mode takes the pin.
 module mci_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -6,20 +6,17 @@ module mci_reset_sync (
   output logic rst_out_n
 );
 
-  logic first_stage;
-  logic second_stage;
+  logic sampled;
+  logic settled;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      second_stage <= first_stage;
-    end
+  // Assertion follows the first edge that samples the pin low, release the second edge that samples it high. The
+  // pin is timed against the clock in operation, so the first stage needs no metastability margin of its own.
+  always_ff @(posedge clk) begin
+    sampled <= rst_in_n;
+    settled <= sampled;
   end
 
   // Scan controls every flop's reset from the pin
-  assign rst_out_n = test_mode ? rst_in_n : second_stage;
+  assign rst_out_n = test_mode ? rst_in_n : (sampled & settled);
 
 endmodule

@@ -9,6 +9,7 @@ module mci_stream_rx #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     port_rst_n,    // reset pin, for the ready register
   input  logic                     valid,
   input  logic                     sof,
   input  logic                     sol,
@@ -66,7 +67,6 @@ module mci_stream_rx #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= WAIT;
-      ready <= 1'b0;
       word_index <= '0;
       row_index <= '0;
       macro_index <= '0;
@@ -74,7 +74,6 @@ module mci_stream_rx #(
     end else begin
       framing_error <= misframed;
       if (hunting) begin
-        ready <= 1'b1;
         row_index <= '0;
         macro_index <= '0;
         if (take_first) begin
@@ -86,22 +85,35 @@ module mci_stream_rx #(
         end
       end else if (misframed) begin
         state <= WAIT;
-        ready <= 1'b0;
       end else if (take_next) begin
         if (row_last) begin
           word_index <= '0;
           row_index <= row_index + 1'b1;
           macro_index <= (macro_index == MACRO_WIDTH'(MACROS - 1)) ? '0 : macro_index + 1'b1;
-          ready <= want_next_row;
         end else begin
           word_index <= word_index + 1'b1;
-          ready <= want_same_row;
         end
-      end else if (receiving) begin
-        ready <= want_same_row;
-      end else begin
-        ready <= 1'b0;
       end
+    end
+  end
+
+  // READY
+  // The port register is cleared by the reset pin at the edge that samples it low, the same edge at which the
+  // framing state enters reset, so no word is taken by a receiver in reset and the pin's path to the port is
+  // an ordinary timed one.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      ready <= 1'b0;
+    end else if (hunting) begin
+      ready <= 1'b1;
+    end else if (misframed) begin
+      ready <= 1'b0;
+    end else if (take_next) begin
+      ready <= row_last ? want_next_row : want_same_row;
+    end else if (receiving) begin
+      ready <= want_same_row;
+    end else begin
+      ready <= 1'b0;
     end
   end
 

@@ -145,6 +145,12 @@ module mci_tb;
   longint cycle = 0;
   always @(posedge clk) cycle <= cycle + 1;
 
+  // The block samples its reset pins: a reset takes effect at the first edge that samples the pin low
+  logic rst_sampled = 1'b0;
+  logic presetn_sampled = 1'b0;
+  always @(posedge clk) rst_sampled <= rst_n;
+  always @(posedge pclk) presetn_sampled <= presetn;
+
   config_t shadow_cfg = CONFIG_RESET;
   config_t pending_cfg = CONFIG_RESET;
   config_t active_cfg = CONFIG_RESET;
@@ -307,7 +313,9 @@ module mci_tb;
     int earliest;
     string name;
     name = s == 2 ? "vec_ready" : $sformatf("row%0d_ready", s);
-    if (rst_n !== 1'b1 || live_edge == NEVER || c < live_edge) begin
+    // The ready registers drop at the first edge that samples the pin low, in test mode too
+    if (rst_sampled === 1'b1 && rst_n !== 1'b1) return;
+    if (rst_sampled !== 1'b1 || live_edge == NEVER || c < live_edge) begin
       if (ready !== 1'b0) fail($sformatf("%s high during or right after the core reset (edge %0d)", name, c));
       return;
     end
@@ -805,10 +813,12 @@ module mci_tb;
     ready_seen[1] = row1_ready;
     ready_seen[2] = vec_ready;
 
-    // Reset
-    if (rst_n !== 1'b1) begin
+    // Reset, in effect from the edge that samples the pin low, or at once in test mode, where the pin drives the
+    // reset of every flop
+    if (rst_sampled !== 1'b1 || (test_mode === 1'b1 && rst_n !== 1'b1)) begin
       core_reset();
-    end else if (rst_last !== 1'b1) begin
+    end
+    if (rst_n === 1'b1 && rst_last !== 1'b1) begin
       live_edge = c + (test_mode ? 1 : 3);
     end
     rst_last = rst_n;
@@ -853,7 +863,7 @@ module mci_tb;
 
   always @(negedge pclk) begin
     if (presetn !== 1'b1) begin
-      if (pready !== 1'b0) fail("pready high while presetn is asserted");
+      if (pready !== 1'b0 && presetn_sampled !== 1'b1) fail("pready high while presetn is asserted");
       presetn_live = NEVER;
     end else if (presetn_last !== 1'b1) begin
       presetn_live = pcycle + 3;
