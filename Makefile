@@ -195,6 +195,7 @@ test-flow: $(BUILD)/clock_tree.odb
 
 test-own-checks: test-flow test-pgrid
 	sh tests/test_clock_report.sh $(BUILD)
+	sh tests/test_reset_timing.sh $(BUILD)
 	sh tests/test_reset_x.sh
 	sh tests/test_scan_flush.sh $(BUILD)/final/mci.v $(BUILD)/scan_chains.txt
 
@@ -229,7 +230,7 @@ test-pgrid:
 SIGNOFF_OUT ?= build/signoff-full
 CLOCK_OUT ?= $(BUILD)/clocks
 
-.PHONY: clock-report signoff-clock-drop reset-x scan-flush own-checks
+.PHONY: clock-report signoff-clock-drop reset-timing reset-x scan-flush own-checks
 
 clock-report: $(BUILD)/final/mci.gds
 	@mkdir -p $(CLOCK_OUT)
@@ -246,13 +247,18 @@ signoff-clock-drop: $(BUILD)/final/mci.gds
 	ln -sf $(abspath $(SIGNOFF_OUT))/ir/VSS.voltage.csv $(CLOCK_OUT)/VSS.voltage.csv
 	python3 scripts/clock_buffer_drop.py --ir $(CLOCK_OUT) --out $(CLOCK_OUT)/clock_cells_drop.tsv
 
+reset-timing: $(BUILD)/final/mci.gds
+	RESET_DEF=$(BUILD)/final/mci.def RESET_SPEF=$(BUILD)/eco.spef openroad -exit -no_init scripts/reset_timing.tcl \
+	  > $(LOGS)/reset_timing.log 2>&1; status=$$?; grep -E 'worst setup|reset timing' $(LOGS)/reset_timing.log; \
+	  exit $$status
+
 reset-x:
 	sh tests/test_reset_x.sh
 
 scan-flush: $(BUILD)/final/mci.gds
 	sh tests/test_scan_flush.sh $(BUILD)/final/mci.v $(BUILD)/scan_chains.txt
 
-own-checks: check-floorplan clock-report signoff-clock-drop reset-x scan-flush
+own-checks: check-floorplan clock-report signoff-clock-drop reset-timing reset-x scan-flush
 
 include tools/eqcheck.mk
 include ci.mk

@@ -317,7 +317,7 @@ Requests that meet
 Resets
 ------
 
-``rst_n`` and ``presetn`` assert asynchronously inside the block and are released through two-flop reset synchronizers. In operation both must be asserted and released synchronously to their own clock (input delay at most 2.0 ns for ``rst_n`` and 9.0 ns for ``presetn``), because the ready and valid outputs drop with the reset and the neighbours sample them. Each reset must be held low for at least two cycles of its own clock. After the pin rises at edge R (the first edge that samples it high), the domain's logic works from edge R + 2 on. A strobe, stream word or APB access presented before that is not taken.
+``rst_n`` and ``presetn`` are sampled by their own clock, so in operation both must be asserted and released synchronously to it (input delay at most 2.0 ns for ``rst_n`` and 9.0 ns for ``presetn``). The clock must run while a reset is held, and each reset must be held low for at least two cycles. A reset takes effect at the first edge E that samples the pin low: every ready, ``pix_valid``, ``pix_sof``, ``pix_sol``, ``pix_eol`` and ``pix_data`` (or ``pready``, ``pslverr`` and ``prdata``) is low from E on, and the domain's logic is in reset right after E. A transfer at E itself is taken by logic that is not yet in reset. After the pin rises at edge R (the first edge that samples it high), the domain's logic works from edge R + 2 on, and a strobe, stream word or APB access presented before that is not taken. In test mode the pin drives the reset of every flop directly.
 
 .. list-table::
    :header-rows: 1
