@@ -78,3 +78,21 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      -
      -
      -
+   * - :doc:`r08-reset-timing`
+     - 818e5f2
+     - detailed placement
+     - +0.609
+     - 0
+     - -0.590
+     -
+     -
+     -
+   * - :doc:`r09-signoff-after-reset`
+     - 818e5f2
+     - whole sign-off, PASS
+     - +0.340
+     - 0
+     - +0.090
+     - 186 edges
+     - 0
+     - 799,635
