@@ -286,7 +286,7 @@ Floorplan
 
 The die is a rectangle of exactly 1.6:1 with the core fitted inside it. The core area is the standard-cell area after the scan swap plus 1.999 mm2 of macros, divided by 0.52. With the planned 0.66 mm2 of cells this is 5.1 mm2, about 2860 x 1790 um. The outline is recomputed from the first synthesis and frozen with the RTL.
 
-The RTL was frozen at commit 5c27288 and changed once since, at commit 818e5f2, for the reset timing of design review case R2-4. For its netlist the floorplan script gives a die of 2908.8 x 1818.0 um (5.288 mm2, exactly 1.6:1) and a core of 2888.64 x 1791.72 um (5.176 mm2) at 52.0% starting utilization, and the sign-off configuration holds the die to these figures. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at commit 533fcd1 and changed once since, at commit 16cebbb, for the reset timing of design review case R2-4. For its netlist the floorplan script gives a die of 2908.8 x 1818.0 um (5.288 mm2, exactly 1.6:1) and a core of 2888.64 x 1791.72 um (5.176 mm2) at 52.0% starting utilization, and the sign-off configuration holds the die to these figures. Later RTL changes need a reason from a report, a review or a failing test.
 
 * Each frame's six row macros form two rows of three facing each other across a horizontal channel, the previous frame in the north half and the next frame in the south half. Outer rows sit on the core edge and inner rows face them, so the signal pins of every macro open into its frame's channel.
 * Each channel holds the read registers along the macros' pin edges, the write-data bus from the west and, at its middle, that frame's scheduler, word buffers and bilinear unit. The channel starts about 200 um tall and is set from the congestion map.
@@ -306,7 +306,7 @@ Sizing
 
 ``PERIOD_COUNT`` sets the detector's candidate periods: 8 planned, 6 to 12 accepted. It is set after the first synthesis to the value whose logic-cell count (buffers, inverters and ties aside) comes nearest 31,000. Throughput does not depend on it.
 
-.. list-table:: Synthesis counts at the slow corner, RTL of commit c53b55b
+.. list-table:: Synthesis counts at the slow corner, RTL of commit a53522e
    :header-rows: 1
 
    * - ``PERIOD_COUNT``

@@ -1,7 +1,7 @@
 First whole sign-off run
 ========================
 
-The first whole ``signoff run signoff/mci.toml`` ran on the routed block of the flow as committed in c64d625, one build before that commit's final tie script (which was only rewritten for reading, and after which the layout and timing groups were run again and passed). It took 31 minutes, most of it DRC.
+The first whole ``signoff run signoff/mci.toml`` ran on the routed block of the flow as committed in 54d92ef, one build before that commit's final tie script (which was only rewritten for reading, and after which the layout and timing groups were run again and passed). It took 31 minutes, most of it DRC.
 
 .. code-block:: text
 

@@ -13,14 +13,14 @@ The layout tool puts the virus window at 73.8 mW and the workload window at 52.6
 Grids
 -----
 
-The current layout is the final layout of the flow as of commit 5ad9175, in ``build/flow``. Both layouts come from the same synthesized netlist and the same scan-swapped floorplan. The first grid is rebuilt from commit b11abb9's power grid script and the POWER GRID block of its settings, and then taken through the current flow's later stages (placement, clock tree, routing, ECO). It went through all of them with no router violation and positive setup and hold slack at both corners.
+The current layout is the final layout of the flow as of commit 8a1d3e9, in ``build/flow``. Both layouts come from the same synthesized netlist and the same scan-swapped floorplan. The first grid is rebuilt from commit b11abb9's power grid script and the POWER GRID block of its settings, and then taken through the current flow's later stages (placement, clock tree, routing, ECO). It went through all of them with no router violation and positive setup and hold slack at both corners.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - First grid (b11abb9)
-     - Current grid (c64d625)
+     - Current grid (54d92ef)
    * - TopMetal1 straps, upright
      - 4 um at 75.6 um, out to the die edge
      - 5 um at 37.8 um

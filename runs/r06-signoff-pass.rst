@@ -1,7 +1,7 @@
 First passing sign-off run
 ==========================
 
-``signoff run signoff/mci.toml --record`` on commit df9a412 gave SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels, faults and record had nothing to judge (record wrote ``runs/signoff.csv``). It took 37 minutes, 23 of them in DRC. The layout is the flow's final layout of that commit, built with ``make`` from the frozen RTL (5c27288). The check lines and notes of the run are in ``runs/excerpts/r06-signoff.txt``.
+``signoff run signoff/mci.toml --record`` on commit d4bfd40 gave SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels, faults and record had nothing to judge (record wrote ``runs/signoff.csv``). It took 37 minutes, 23 of them in DRC. The layout is the flow's final layout of that commit, built with ``make`` from the frozen RTL (533fcd1). The check lines and notes of the run are in ``runs/excerpts/r06-signoff.txt``.
 
 Against run :doc:`r04-first-signoff`, three things had changed: the bench no longer lost a clock edge under Verilator (the cause of the failing ``+test=presetn``), power and drop were taken over one line's active pixels of the virus run, and the co-located queue's read index was guarded, which moved the layout slightly.
 

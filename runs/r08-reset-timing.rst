@@ -3,7 +3,7 @@ Reset timing to the outputs
 
 Design review case R2-4 asks that a reset asserted in mid-traffic never changes a ready or valid output inside a neighbour's setup window, and the interface note promised that the paths through the clear pins to the outputs are timed. Sign-off's timer leaves the flops' clear arcs out by default, so the passing run :doc:`r06-signoff-pass` said nothing about them. The project's own check ``scripts/reset_timing.tcl`` times them at the slow corner with the clear arcs enabled, on the final layout and its SPEF.
 
-On the layout of commit df9a412 it failed:
+On the layout of commit d4bfd40 it failed:
 
 .. code-block:: text
 
@@ -12,14 +12,14 @@ On the layout of commit df9a412 it failed:
          -> u_line_ctrl.u_rx_row0.ready clear -> Q -> row0_ready        slack -4.032
    presetn -> ... -> pready                                              slack -0.88
 
-The reset synchronizers asserted asynchronously, and every output register was cleared through the whole reset tree. Commit 818e5f2 makes the synchronizers sample the pin, so each domain enters reset right after the first edge that samples it low, and clears the ready, pixel and APB response registers with the pin itself at that edge. No port can then take a transfer while the logic behind it is in reset, and the outputs change only at clock edges. Release is unchanged. The bench now takes a reset as in effect from the sampling edge.
+The reset synchronizers asserted asynchronously, and every output register was cleared through the whole reset tree. Commit 16cebbb makes the synchronizers sample the pin, so each domain enters reset right after the first edge that samples it low, and clears the ready, pixel and APB response registers with the pin itself at that edge. No port can then take a transfer while the logic behind it is in reset, and the outputs change only at clock edges. Release is unchanged. The bench now takes a reset as in effect from the sampling edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Paths, slow corner, clear arcs enabled
-     - df9a412
-     - 818e5f2
+     - d4bfd40
+     - 16cebbb
    * - From ``rst_n``, worst
      - -7.04 ns (into the datapath through cleared flops)
      - +2.96 ns (``pix_data[0]`` register)

@@ -1,14 +1,14 @@
 Sign-off after the reset change
 ===============================
 
-``signoff run signoff/mci.toml --record`` on commit 818e5f2, with the sampled resets and the pin-cleared port registers of :doc:`r08-reset-timing`, gave SIGNOFF PASS again: 29 checks passed, and frozen, rebuilt, levels, faults and record had nothing to judge. It took 34 minutes, DRC again the longest. The check lines and notes are in ``runs/excerpts/r09-signoff.txt``, and ``runs/signoff.csv`` holds this run's figures.
+``signoff run signoff/mci.toml --record`` on commit 16cebbb, with the sampled resets and the pin-cleared port registers of :doc:`r08-reset-timing`, gave SIGNOFF PASS again: 29 checks passed, and frozen, rebuilt, levels, faults and record had nothing to judge. It took 34 minutes, DRC again the longest. The check lines and notes are in ``runs/excerpts/r09-signoff.txt``, and ``runs/signoff.csv`` holds this run's figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - r06 (df9a412)
-     - r09 (818e5f2)
+     - r06 (d4bfd40)
+     - r09 (16cebbb)
    * - Setup slack, slow / typical / fast, ns
      - 0.696 / 2.224 / 2.903
      - 0.340 / 2.415 / 2.995

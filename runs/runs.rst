@@ -34,7 +34,7 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      -
      -
    * - :doc:`r03-vector-read`
-     - c53b55b
+     - a53522e
      - synthesis
      - -0.34
      - -0.94
@@ -43,7 +43,7 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      -
      - 557,576
    * - :doc:`r04-first-signoff`
-     - c64d625
+     - 54d92ef
      - whole sign-off
      - +0.586
      - 0
@@ -52,7 +52,7 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 795,398
    * - :doc:`r05-ir-maps`
-     - 5ad9175
+     - 8a1d3e9
      - IR at both workloads
      - +0.745
      - 0
@@ -61,7 +61,7 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      -
    * - :doc:`r06-signoff-pass`
-     - df9a412
+     - d4bfd40
      - whole sign-off, PASS
      - +0.696
      - 0
@@ -70,7 +70,7 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 797,104
    * - :doc:`r07-last-placement`
-     - df9a412
+     - d4bfd40
      - detailed placement
      - +0.704
      - 0
@@ -79,7 +79,7 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      -
      -
    * - :doc:`r08-reset-timing`
-     - 818e5f2
+     - 16cebbb
      - detailed placement
      - +0.609
      - 0
@@ -88,7 +88,7 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      -
      -
    * - :doc:`r09-signoff-after-reset`
-     - 818e5f2
+     - 16cebbb
      - whole sign-off, PASS
      - +0.340
      - 0

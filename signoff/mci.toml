@@ -71,7 +71,7 @@ from_ns = "active_start_ns"
 to_ns = "active_end_ns"
 
 # OUTLINE
-# Frozen with the RTL at commit 5c27288: the specification's 1.6:1 and 52% give this die for that netlist.
+# Frozen with the RTL at commit 533fcd1: the specification's 1.6:1 and 52% give this die for that netlist.
 [[goal]]
 figure = "die_width_um"
 min = 2908.7
