@@ -7,3 +7,7 @@ LAYOUT = laypnr -exit
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null)
 
 TOOL_VERSIONS = $(SYNTHESIS_VERSION) $(LAYOUT_VERSION)
+
+# SIMULATION
+# The four-state reset simulation; the bench itself runs in Verilator through sign-off.
+FOUR_STATE_SIM = poppy sim
