@@ -191,12 +191,12 @@ signoff-early: $(BUILD)/detail_place.odb
 # TESTS OF THE FLOW'S OWN CHECKS
 test-flow: $(BUILD)/clock_tree.odb
 	sh tests/test_check_floorplan.sh build/tests
-	sh tests/test_layout_checks.sh $(BUILD) build/tests
+	LAYOUT="$(LAYOUT)" sh tests/test_layout_checks.sh $(BUILD) build/tests
 
 test-own-checks: test-flow test-pgrid
 	sh tests/test_clock_report.sh $(BUILD)
 	sh tests/test_reset_timing.sh $(BUILD)
-	sh tests/test_reset_x.sh
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" sh tests/test_reset_x.sh
 	sh tests/test_scan_flush.sh $(BUILD)/final/mci.v $(BUILD)/scan_chains.txt
 
 # POWER INTEGRITY
@@ -253,14 +253,14 @@ reset-timing: $(BUILD)/final/mci.gds
 	  exit $$status
 
 reset-x:
-	sh tests/test_reset_x.sh
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" sh tests/test_reset_x.sh
 
 scan-flush: $(BUILD)/final/mci.gds
 	sh tests/test_scan_flush.sh $(BUILD)/final/mci.v $(BUILD)/scan_chains.txt
 
 own-checks: check-floorplan clock-report signoff-clock-drop reset-timing reset-x scan-flush
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include ci.mk
 include power.mk
 include irmaps.mk

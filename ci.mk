@@ -13,7 +13,7 @@ ifneq ($(MODEL_TESTS),)
 endif
 	@$(CI_STEP) function signoff run signoff/mci.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	@$(CI_STEP) place $(MAKE) place
-	@$(CI_STEP) equivalence $(MAKE) eqcheck
+	@$(CI_STEP) equivalence $(MAKE) equivalence
 	@$(CI_STEP) early signoff run signoff/mci.toml --early $(BUILD)/detail_place.def --out $(CI_OUT)/early
 # The layout checks among the flow's own tests read the clock tree database.
 	@$(CI_STEP) clock-tree $(MAKE) cts

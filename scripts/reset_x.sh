@@ -17,6 +17,6 @@ mkdir -p "$out_dir"
   echo "tests/reset/mci_reset_x_tb.sv"
 } > "$out_dir/files.f"
 
-poppy sim -f "$out_dir/files.f" --top mci_reset_x_tb --seed 1 > "$out_dir/sim.log" 2>&1 || true
+${FOUR_STATE_SIM:?the four-state simulator command is not set} -f "$out_dir/files.f" --top mci_reset_x_tb --seed 1 > "$out_dir/sim.log" 2>&1 || true
 tail -n 8 "$out_dir/sim.log"
 grep -q "RESET-X PASS" "$out_dir/sim.log"

@@ -20,7 +20,7 @@ source scripts/check_trees.tcl
 source scripts/macro_clocks.tcl
 $2
 TCL
-  FLOW_THREADS=${FLOW_THREADS:-6} FLOW_CORNERS="slow fast" laypnr -exit "$script" > "$out/layout_checks_$1.log" 2>&1
+  FLOW_THREADS=${FLOW_THREADS:-6} FLOW_CORNERS="slow fast" ${LAYOUT:?the layout command is not set} "$script" > "$out/layout_checks_$1.log" 2>&1
 }
 
 expect() {
