@@ -87,3 +87,10 @@ max = 0
 figure = "first_pixel_cycles_between_runs"
 value = "bench_max_first_pixel_cycles - bench_min_first_pixel_cycles"
 max = 0
+
+# OUTLINE
+# Frozen with the RTL: 2908.8 x 1818.0 um, the 1.6:1 die at 52% starting utilization of the frozen netlist.
+[[goal]]
+figure = "die_area_um2"
+min = 5287700
+max = 5288700
