@@ -49,6 +49,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	  $(RUN) floorplan $(LOGS)/floorplan.log $(LAYOUT) flow/floorplan.tcl
 
 # Scripts that a stage sources besides its own
+STAGE_SCRIPTS_global_place = scripts/place_read_registers.tcl
 STAGE_SCRIPTS_detail_place = scripts/share_ties.tcl scripts/check_trees.tcl
 
 # Each later stage reads the previous stage's database and writes its own, with a DEF beside it.
@@ -198,6 +199,7 @@ test-own-checks: test-flow test-pgrid
 	sh tests/test_reset_timing.sh $(BUILD)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" sh tests/test_reset_x.sh
 	sh tests/test_scan_flush.sh $(BUILD)/final/mci.v $(BUILD)/scan_chains.txt
+	sh tests/test_read_registers.sh $(BUILD)/final/mci.def build/tests/read_registers
 
 # POWER INTEGRITY
 # Static drop at an assumed activity on the clock-tree database, fed at the supply taps alone.
@@ -230,7 +232,7 @@ test-pgrid:
 SIGNOFF_OUT ?= build/signoff-full
 CLOCK_OUT ?= $(BUILD)/clocks
 
-.PHONY: clock-report signoff-clock-drop reset-timing reset-x scan-flush own-checks
+.PHONY: clock-report signoff-clock-drop reset-timing reset-x scan-flush read-registers own-checks
 
 clock-report: $(BUILD)/final/mci.gds
 	@mkdir -p $(CLOCK_OUT)
@@ -258,7 +260,20 @@ reset-x:
 scan-flush: $(BUILD)/final/mci.gds
 	sh tests/test_scan_flush.sh $(BUILD)/final/mci.v $(BUILD)/scan_chains.txt
 
-own-checks: check-floorplan clock-report signoff-clock-drop reset-timing reset-x scan-flush
+# Read registers at their macro pins, on sign-off's extracted wires at the slow and the fast corner.
+READ_OUT ?= $(BUILD)/read_registers
+READ_LIMIT_UM ?= 40
+
+read-registers: $(BUILD)/final/mci.gds
+	@mkdir -p $(READ_OUT)
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  READ_DEF=$(BUILD)/final/mci.def READ_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+	    READ_CORNER=$${corner%%_*} READ_LIMIT_UM=$(READ_LIMIT_UM) READ_REPORT=$(READ_OUT)/$$corner.txt \
+	    openroad -exit -no_init scripts/read_registers.tcl > $(READ_OUT)/$$corner.log 2>&1; status=$$?; \
+	  grep '^read registers:' $(READ_OUT)/$$corner.log; [ $$status -eq 0 ] || exit 1; \
+	done
+
+own-checks: check-floorplan clock-report signoff-clock-drop reset-timing reset-x scan-flush read-registers
 
 include tools/equivalence.mk
 include ci.mk

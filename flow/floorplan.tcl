@@ -72,10 +72,10 @@ set south_inner_y [expr {$core_bottom + $row_height + $channel_height}]
 set south_outer_y $core_bottom
 set band_bottom [expr {$south_inner_y + $row_height}]
 set band_top $north_inner_y
-if {$band_top - $band_bottom < 2.0 * $vector_height + $vector_channel_height + 2.0 * $macro_halo} {
+if {$band_top - $band_bottom < 2.0 * $vector_height + $vector_channel_height + 2.0 * $macro_halo_y} {
   error "floorplan: the center band of [expr {$band_top - $band_bottom}] um is too low for the vector macros"
 }
-if {($core_right - $core_left - 3.0 * $row_width) / 2.0 < 2.0 * $macro_halo} {
+if {($core_right - $core_left - 3.0 * $row_width) / 2.0 < 2.0 * $macro_halo_x} {
   error "floorplan: the core is too narrow for three macro columns"
 }
 
@@ -134,7 +134,7 @@ foreach inst [$block getInsts] {
 
 # HALOS
 # Rows under each macro and its halo are cut, so no cell lands there.
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # PINS
 set gap_left [expr {$core_left + $row_width}]
@@ -151,7 +151,7 @@ set_io_pin_constraint -region [pin_range left [list [expr {$south_outer_y + $row
   -pin_names [get_ports {row1_*}]
 set_io_pin_constraint -region [pin_range left [list [expr {$vector_lower_y + $vector_height}] $vector_upper_y]] \
   -pin_names [get_ports {vec_*}]
-set_io_pin_constraint -region [pin_range left [list [expr {$vector_upper_y + $vector_height + $macro_halo}] $band_top]] \
+set_io_pin_constraint -region [pin_range left [list [expr {$vector_upper_y + $vector_height + $macro_halo_y}] $band_top]] \
   -pin_names [get_ports {clk rst_n tc_*}]
 set_io_pin_constraint -region [pin_range right [list $band_bottom $band_top]] \
   -pin_names [get_ports {pix_*}]

@@ -15,7 +15,19 @@ set_global_routing_layer_adjustment Metal4-$signal_layer_top 0.15
 # Synthesis buffers are taken out; repair builds buffer trees again once cells have places.
 remove_buffers
 
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# READ REGISTERS
+source scripts/place_read_registers.tcl
+set read_registers [place_read_registers [ord::get_db_block] $scan_flop_cell]
+
+global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven
+
+# The read registers are free again for sizing and legalization, which move them little.
+foreach register $read_registers {
+  $register setPlacementStatus PLACED
+}
+foreach blockage $read_bands {
+  odb::dbBlockage_destroy $blockage
+}
 
 write_db $::env(FLOW_OUT)/global_place.odb
 write_def $::env(FLOW_OUT)/global_place.def

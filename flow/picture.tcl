@@ -7,4 +7,15 @@ read_lef $kit/sg13g2_sram/lef/$row_macro.lef
 read_lef $kit/sg13g2_sram/lef/$vector_macro.lef
 read_def $::env(FLOW_IN)
 
-save_image -resolution 2 $::env(FLOW_PICTURE)
+# CLOSE-UP
+# A close-up frames FLOW_AREA (x1 y1 x2 y2 in um) and marks the instances that match FLOW_HIGHLIGHT.
+if {[info exists ::env(FLOW_HIGHLIGHT)]} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  select -type Inst -name $::env(FLOW_HIGHLIGHT) -highlight 0
+}
+if {[info exists ::env(FLOW_AREA)]} {
+  save_image -area $::env(FLOW_AREA) -resolution 0.3 $::env(FLOW_PICTURE)
+} else {
+  save_image -resolution 2 $::env(FLOW_PICTURE)
+}

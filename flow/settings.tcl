@@ -15,7 +15,10 @@ set core_margin_y 11.34
 set channel_height 200.0
 set vector_channel_height 120.0
 set vector_pair_gap 120.0
-set macro_halo 20.0
+set macro_halo_x 20.0
+# The read registers sit in the rows just off each macro's pin edge, so the halo above and below a macro is small.
+set macro_halo_y 5.0
+set read_band 20.0
 set north_outer_orientation R0
 set north_inner_orientation MX
 set south_inner_orientation R0

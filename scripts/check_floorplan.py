@@ -341,9 +341,10 @@ class Checker:
             self.expect(min(b[0] for _, b in vectors) == cx1, "the vector macros sit at the west core edge")
 
     def check_halos(self):
-        halo = int(number(self.settings, "macro_halo") * self.dbu)
+        halo_x = int(number(self.settings, "macro_halo_x") * self.dbu)
+        halo_y = int(number(self.settings, "macro_halo_y") * self.dbu)
         boxes = self.macro_boxes(self.layout)
-        zones = [(x1 - halo, y1 - halo, x2 + halo, y2 + halo, name) for name, (x1, y1, x2, y2, _) in boxes.items()]
+        zones = [(x1 - halo_x, y1 - halo_y, x2 + halo_x, y2 + halo_y, name) for name, (x1, y1, x2, y2, _) in boxes.items()]
         inside = []
         for name, component in self.layout["components"].items():
             macro = self.macros[component["master"]]
@@ -357,7 +358,7 @@ class Checker:
                     break
         unplaced = [n for n, c in self.layout["components"].items() if c["place"] is None]
         self.expect(not unplaced, f"every instance is placed ({len(unplaced)} are not)")
-        self.expect(not inside, f"no cell within {self.um(halo)} um of a macro"
+        self.expect(not inside, f"no cell within {self.um(halo_x)} um beside or {self.um(halo_y)} um above or below a macro"
                     + (f" ({len(inside)} are, such as {inside[0]})" if inside else ""))
 
     def band_ranges(self):

@@ -27,7 +27,7 @@ fi
 expect "FAIL  die 1500 x 1000 um is exactly 8/5 : 1"
 expect "FAIL  starting utilization"
 expect "FAIL  six row macros in each frame and four vector macros"
-expect "FAIL  no cell within 20 um of a macro"
+expect "FAIL  no cell within 20 um beside or 5 um above or below a macro"
 expect "FAIL  every signal pin on its edge and band (1 not, such as clk on the south edge, not the west)"
 expect "FAIL  signal pins on ['Metal2', 'TopMetal1'], within Metal1 to Metal5"
 expect "FAIL  VDD has five taps, all on TopMetal2"
