@@ -332,6 +332,8 @@ Sizing
 
 Each candidate period costs about 300 cells, so the whole accepted range stays below the estimate, and ``PERIOD_COUNT`` is 12. The estimate of 31,000 assumed more logic in the channels than the block-wise fetch needs. The core area follows from these figures, not from the estimate.
 
+The specification's ``cells`` limit of 62,000 is the planned ceiling, not the estimate. It is set at twice the 31,000 on purpose, because synthesis settings alone move the count by about half, and sign-off's size check allows 1.5 times the ceiling. The estimate only sizes the first floorplan. The design's count stays well under both (27,616 cells in sign-off's count of the synthesized netlist, run r09).
+
 Verification
 ------------
 
