@@ -280,3 +280,4 @@ include ci.mk
 include power.mk
 include irmaps.mk
 include views.mk
+include paths.mk
