@@ -14,7 +14,7 @@ STAMP = scripts/stamp_inputs.sh
 RUN = scripts/run_stage.sh
 LAYOUT_COMMON = flow/settings.tcl flow/libraries.tcl /opt/signoff/sdc.tcl
 
-.PHONY: all synth floorplan scan_swap power_grid global_place scan_stitch place timing check-floorplan picture \
+.PHONY: all synth floorplan scan_swap power_grid global_place scan_stitch place timing check-floorplan picture channel-picture \
   cts timing-cts global_route detail_route route eco final signoff signoff-early test-flow FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/timing_%.stamp $(BUILD)/cts/timing_%.stamp
@@ -177,6 +177,15 @@ picture: $(BUILD)/detail_place.png
 $(BUILD)/detail_place.png: $(BUILD)/detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(BUILD)/detail_place.def FLOW_PICTURE=$@ \
 	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# A close-up of the south channel's middle column, with the read registers marked along both pin edges.
+CHANNEL_AREA ?= 1000 150 1900 460
+
+channel-picture: $(BUILD)/channel.png
+
+$(BUILD)/channel.png: $(BUILD)/final/mci.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(BUILD)/final/mci.def FLOW_PICTURE=$@ FLOW_AREA="$(CHANNEL_AREA)" \
+	  FLOW_HIGHLIGHT="*read_data*" openroad -gui -exit flow/picture.tcl > $(LOGS)/channel_picture.log 2>&1
 
 # A whole sign-off takes long. It reads no terminal, writes its log beside its folder, and waits for any other
 # sign-off on this machine to end first, so it may run as a background job.

@@ -15,7 +15,7 @@ if {[info exists ::env(FLOW_HIGHLIGHT)]} {
   select -type Inst -name $::env(FLOW_HIGHLIGHT) -highlight 0
 }
 if {[info exists ::env(FLOW_AREA)]} {
-  save_image -area $::env(FLOW_AREA) -resolution 0.3 $::env(FLOW_PICTURE)
+  save_image -area $::env(FLOW_AREA) -resolution 0.6 $::env(FLOW_PICTURE)
 } else {
   save_image -resolution 2 $::env(FLOW_PICTURE)
 }
