@@ -13,25 +13,47 @@ Views
 
    * - View
      - File
-     - Notes
+     - Built from
    * - Layout
      - ``mci.gds``
-     - merged with the kit's cell and SRAM layouts
+     - the final DEF, merged with the kit's cell and SRAM layouts
    * - Abstract
      - ``mci.lef``
-     - pins, obstructions and the supply taps; pin order in ``doc/pins.rst``
+     - the final layout: pins, obstructions and the supply taps; pin order in ``doc/pins.rst``
    * - Timing
      - ``mci_slow_1p08V_125C.lib``, ``mci_typ_1p20V_25C.lib``, ``mci_fast_1p32V_m40C.lib``
-     - one corner per session, from constraints without the port driving cell
+     - one session for each corner, which reads that corner's Liberty and parasitics alone, with the functional
+       constraints less the port driving cell
    * - Netlist
      - ``mci.v``
-     - scan-inserted, with fill and tie cells
+     - the final netlist, scan-inserted, with fill and tie cells
    * - Parasitics
-     - ``mci.spef``
-     - extracted from the final layout
+     - ``mci_slow_1p08V_125C.spef``, ``mci_typ_1p20V_25C.spef``, ``mci_fast_1p32V_m40C.spef``
+     - one extraction of the final layout, with each corner's capacitance factor in its header
    * - Constraints
      - ``mci.sdc``
-     - functional mode
+     - the functional mode, written from a session with the slow and fast corners
+
+Corner parasitics
+~~~~~~~~~~~~~~~~~
+
+The views step extracts the final layout once, with the platform's extraction rules (the same file as the kit's OpenRCX rules) and the via resistances of the technology LEF: 22 ohm for a contact, 20 ohm for a cut of Via1 to Via4, 4.0 for TopVia1 and 2.2 for TopVia2. The layout stages source the platform's RC script, which leaves a tenth of these values in the database, so every extraction of the flow puts the LEF's values back first.
+
+Each corner's file is that extraction with the capacitance unit of its header set to the corner's factor, as sign-off sets its corners: 1.12 at the slow corner (maximum RC), 1 at the typical corner and 0.88 at the fast corner (minimum RC). Resistance is not scaled. OpenSTA and the layout tool apply the header's factor to every capacitance, coupling included, so the chip reads each file with its own corner (``read_spef -corner``) and needs nothing more.
+
+Derates
+~~~~~~~
+
+The functional constraints derate cells and nets by 5% early and late. The timing views carry these derates in their setup, hold, pulse-width and period checks, but their clock-to-output and clock tree arcs are nominal. The chip's own cell derate on the ``mci`` instance must therefore cover those arcs, and we compare them with sign-off on that basis.
+
+Checks on the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` reads the views back. The netlist, the abstract, every timing view and the constraints must have the ports of the RTL with the right direction and width, and the abstract must have the pins and supply taps of the final DEF. Every port that is read must have setup and hold arcs, or clock-to-output arcs, to the clock of its own delays, and clock-to-output and clock latency must rise from the fast view to the slow one. The three SPEF files must hold the same nets, with capacitance factors rising from fast to slow and 1 at the typical corner. OpenSTA then reads the netlist, each corner's SPEF and ``mci.sdc`` at that corner alone, and must find every driven net annotated and ``check_setup`` clean.
+
+``make compare-views`` holds the port arcs of each timing view to a flat timing of the same netlist, Liberty and corner parasitics in OpenSTA, with the functional constraints as sign-off reads them. A clock-to-output arc, times the derate, is compared with the arrival at the port less the clock's arrival at its first cell behind the clock port, and a setup or hold arc with the worst check from the port within the port's own clock, measured from that same point. Every arc must lie within 30 ps of the flat timing, and every port with a path must have an arc. The outside driver's delay, which the functional constraints add at each port, is counted on neither side.
+
+The same run sets the arcs beside sign-off's port slacks from its last full run. The flat timing is moved to sign-off's reference registers, and sign-off's arrival or constraint at a port then follows from the difference of the two slacks. These figures are reported and not judged, because sign-off extracts with its own engine and times with the platform's copy of the cell Liberty (revision 0.1.3), while the flow and the views use the kit's (0.1.4). The comparison fails when sign-off's run read another layout, when its SPEF headers give other units than the views' files, or when a report or one of its sections is missing. The run record "Timing views on corner parasitics" gives the figures for the current layout.
 
 Placement and routing
 ---------------------

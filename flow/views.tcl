@@ -27,11 +27,11 @@ set_thread_count $::env(FLOW_THREADS)
 # DESIGN
 read_db $::env(FLOW_IN)
 
-# The extraction rules hold one model, so every corner reads the same extracted wires. They are read ahead of
-# the constraints, whose port budgets count from the mean arrival of the clock tree.
+# Each corner reads its own parasitics, ahead of the constraints, whose port budgets count from the mean arrival
+# of the clock tree.
 foreach corner $corners {
   set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-  read_spef {*}$corner_option $::env(FLOW_SPEF)
+  read_spef {*}$corner_option [dict get $::env(FLOW_SPEFS) $corner]
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

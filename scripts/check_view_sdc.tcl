@@ -13,7 +13,7 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} 
 # VIEWS
 read_verilog $views/mci.v
 link_design mci
-read_spef $views/mci.spef
+read_spef $views/mci_[dict get $cell_corners $corner].spef
 read_sdc $views/mci.sdc
 
 # CHECKS

@@ -580,7 +580,7 @@ def check_sdc(results, path, ports, clocks):
     return {**inputs, **outputs}
 
 
-def check_spef(results, path, top):
+def check_spef(results, corner, path, top):
     problems = []
     with open(path) as source:
         header = [next(source) for _ in range(40)]
@@ -588,9 +588,38 @@ def check_spef(results, path, top):
     design = [line for line in header if line.startswith("*DESIGN")]
     if not design or design[0].split()[1].strip('"') != top:
         problems.append(f"design {design[0].strip() if design else 'missing'}")
+    units = {line.split()[0]: line.split()[1:] for line in header if line.startswith(("*C_UNIT", "*R_UNIT"))}
+    if units.get("*R_UNIT") != ["1", "OHM"]:
+        problems.append(f"resistance unit {units.get('*R_UNIT')}, not 1 OHM")
+    scale = None
+    if len(units.get("*C_UNIT", [])) != 2 or units["*C_UNIT"][1] != "PF":
+        problems.append(f"capacitance unit {units.get('*C_UNIT')}, not a factor of PF")
+    else:
+        scale = float(units["*C_UNIT"][0])
     if nets == 0:
         problems.append("no *D_NET")
-    results.check("spef", problems, f"design {top}, {nets} nets")
+    results.check(f"spef {corner}", problems, f"design {top}, {nets} nets, capacitance unit {scale} pF")
+    return scale, nets
+
+
+# The corners' parasitics are one extraction, so they differ only in the capacitance factor of the header.
+def check_spef_corners(results, spefs):
+    problems = []
+    present = [corner for corner in CORNER_ORDER if corner in spefs]
+    missing = sorted(set(CORNER_ORDER) - set(present))
+    if missing:
+        problems.append(f"no parasitics for {' '.join(missing)}")
+    if len({nets for scale, nets in spefs.values()}) > 1:
+        problems.append("net counts differ: " + ", ".join(f"{corner} {spefs[corner][1]}" for corner in present))
+    scales = [spefs[corner][0] for corner in present]
+    if None not in scales:
+        if not all(a < b for a, b in zip(scales, scales[1:])):
+            problems.append("capacitance not rising from fast to slow: " +
+                            ", ".join(f"{corner} {scale}" for corner, scale in zip(present, scales)))
+        if "typ" in spefs and spefs["typ"][0] != 1.0:
+            problems.append(f"typical capacitance unit {spefs['typ'][0]} pF, not the extraction's 1 pF")
+    results.check("spef corners", problems, "capacitance " + " < ".join(f"{corner} {scale}" for corner, scale
+                                                                          in zip(present, scales)))
 
 
 def check_gds(results, path, top, die):
@@ -658,6 +687,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="constraints that the timing views were written from")
     parser.add_argument("--views", required=True)
     parser.add_argument("--lib", action="append", default=[], metavar="CORNER=FILE")
+    parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE")
     parser.add_argument("--supply-layer", default="TopMetal2")
     parser.add_argument("--supply-taps", type=int, default=10)
     args = parser.parse_args()
@@ -690,7 +720,13 @@ def main():
         if "fast" not in delays or "slow" not in delays:
             raise ViewError("the fast and the slow view are both needed")
         check_corner_order(results, delays)
-        check_spef(results, f"{views}/{args.top}.spef", args.top)
+        spefs = {}
+        for item in args.spef:
+            corner, path = item.split("=", 1)
+            if corner not in CORNER_CONDITIONS:
+                raise ViewError(f"unknown corner {corner}")
+            spefs[corner] = check_spef(results, corner, path, args.top)
+        check_spef_corners(results, spefs)
         check_gds(results, f"{views}/{args.top}.gds", args.top, die)
     except (ViewError, PinError, OSError, ValueError, IndexError, KeyError, StopIteration) as error:
         results.check("views", [f"check stopped: {type(error).__name__}: {error}"], "")

@@ -8,6 +8,9 @@ out=${4:-build/tests/views}
 slow=mci_slow_1p08V_125C.lib
 typ=mci_typ_1p20V_25C.lib
 fast=mci_fast_1p32V_m40C.lib
+slow_spef=mci_slow_1p08V_125C.spef
+typ_spef=mci_typ_1p20V_25C.spef
+fast_spef=mci_fast_1p32V_m40C.spef
 passed=0
 failed=0
 rm -rf "$out"
@@ -34,6 +37,7 @@ run_check() {
   constraints=${4:-$sdc}
   python3 scripts/check_views.py --rtl "$rtl" --settings flow/settings.tcl --def "$def" --sdc "$constraints" \
     --views "$out/$name" --lib slow="$out/$name/$slow" --lib typ="$out/$name/$typ" --lib fast="$out/$name/$fast" \
+    --spef slow="$out/$name/$slow_spef" --spef typ="$out/$name/$typ_spef" --spef fast="$out/$name/$fast_spef" \
     > "$out/$name.txt" 2>&1
   status=$?
   if { [ "$wanted" = pass ] && [ "$status" -eq 0 ]; } || { [ "$wanted" = fail ] && [ "$status" -ne 0 ]; }; then
@@ -93,8 +97,13 @@ sed 's/^set_driving_cell /set_driving_cell -library sg13g2_stdcell_slow_1p08V_12
 run_check sdc_library fail
 
 make_case spef_missing
-rm "$out/spef_missing/mci.spef"
+rm "$out/spef_missing/$typ_spef"
 run_check spef_missing fail
+
+# The fast corner's parasitics with the slow corner's capacitance.
+make_case spef_fast_scale
+sed '1,40s/^\*C_UNIT .*/*C_UNIT 1.12 PF/' "$views/$fast_spef" | replace spef_fast_scale "$fast_spef"
+run_check spef_fast_scale fail
 
 make_case driving_cell
 run_check driving_cell fail rtl/mci.sv constraints/mci_func.sdc
