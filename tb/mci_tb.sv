@@ -861,17 +861,28 @@ module mci_tb;
   logic   presetn_last = 1'b0;
   longint presetn_live = NEVER;
 
+  // The response registers are clear from the first edge that samples presetn low up to R + 1
   always @(negedge pclk) begin
     if (presetn !== 1'b1) begin
-      if (pready !== 1'b0 && presetn_sampled !== 1'b1) fail("pready high while presetn is asserted");
       presetn_live = NEVER;
     end else if (presetn_last !== 1'b1) begin
       presetn_live = pcycle + 3;
-    end else if (pcycle < presetn_live && pready !== 1'b0) begin
-      fail("pready high during the release of presetn");
     end
     presetn_last = presetn;
+    if ((presetn_sampled !== 1'b1 || pcycle < presetn_live) && {pready, pslverr, prdata} !== 34'd0) begin
+      fail($sformatf("APB response during presetn or its release (pclk edge %0d): pready %b pslverr %b prdata %h",
+                     pcycle, pready, pslverr, prdata));
+    end
   end
+
+  // Drives a setup phase for the next edge, so call it right after a pclk edge
+  task automatic apb_setup(bit write, logic [11:0] address, logic [31:0] data);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+  endtask
 
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output logic error);
@@ -1339,6 +1350,57 @@ module mci_tb;
       run_lines(frame_edge + 1400, 1, 1400);
     end
     $display("the commit took effect at %0d of 10 offsets", took);
+
+    // COMMIT answered at the edge before the first edge that samples presetn low. The request register rises at
+    // that first edge and is cleared right after it, so the core sees no request and the commit is dropped.
+    new_cfg = active_cfg == other ? old_cfg : other;
+    write_config(new_cfg);
+    apb_setup(1'b1, 12'h000, 32'd1);
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    shadow_cfg = CONFIG_RESET;
+    penable = 1'b1;
+    if (pready !== 1'b1 || pslverr !== 1'b0) fail("COMMIT before presetn was not answered");
+    @(posedge pclk);
+    #1;
+    psel = 1'b0;
+    penable = 1'b0;
+    @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    apb_last_cycle = pcycle;
+    apb_wait_allowed = 2;
+    wait_not_busy();
+    new_frame(cycle + 4);
+    repeat (STATUS_SETTLE_PCLK) @(posedge pclk);
+    reg_read(12'h024, commit_seen);
+    if (commit_seen[15:0] != commit_frame[15:0]) begin
+      fail($sformatf("COMMIT_FRAME %0d: the commit cut by presetn at its first edge took effect", commit_seen));
+    end
+    run_lines(frame_edge + 1400, 1, 1400);
+
+    // Accesses at the edges of presetn. A read is sampled with the pin at the first edge, then a write and a refused
+    // write at the two edges after it. None is answered, and the write is lost with the reset.
+    reg_write(12'h004, 32'd45);
+    apb_setup(1'b0, 12'h004, 32'd0);
+    presetn = 1'b0;
+    shadow_cfg = CONFIG_RESET;
+    @(posedge pclk);
+    #1;
+    apb_setup(1'b1, 12'h004, 32'd9);
+    @(posedge pclk);
+    #1;
+    apb_setup(1'b1, 12'h020, 32'd1);
+    @(posedge pclk);
+    #1;
+    psel = 1'b0;
+    presetn = 1'b1;
+    apb_last_cycle = pcycle;
+    apb_wait_allowed = 2;
+    reg_read(12'h004, value);
+    wait_not_busy();
+
     check_status();
     print_figures(1'b0);
   endtask
