@@ -10,7 +10,7 @@ VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/mci_$(corner).lib)
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/mci_$(corner).spef)
 VIEW_FILES = $(VIEWS_OUT)/mci.lef $(VIEW_LIBS) $(VIEWS_OUT)/mci.v $(VIEW_SPEFS) $(VIEWS_OUT)/mci.sdc \
-  $(VIEWS_OUT)/mci.gds
+  $(VIEWS_OUT)/mci_shift.sdc $(VIEWS_OUT)/mci.gds
 VIEW_SCRIPTS = flow/views.tcl flow/settings.tcl /opt/signoff/sdc.tcl
 view_role = $(firstword $(subst _, ,$(1)))
 
@@ -75,6 +75,17 @@ $(VIEWS_OUT)/mci.lef $(VIEWS_OUT)/mci.sdc &: $(VIEWS_IN)/mci.def $(VIEWS_OUT)/mc
 	$(call check_view_log,$(VIEWS_LOGS)/views_abstract.log)
 	sed 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(VIEWS_WORK)/mci_written.sdc > $(VIEWS_OUT)/mci.sdc
 
+# The chip's scan timing needs the shift mode too, written the same way from a session of its own.
+$(VIEWS_OUT)/mci_shift.sdc: $(VIEWS_IN)/mci.def $(VIEWS_OUT)/mci_slow_1p08V_125C.spef \
+  $(VIEWS_OUT)/mci_fast_1p32V_m40C.spef $(SHIFT_SDC) $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS_OUT) $(VIEWS_WORK)
+	@FLOW_IN=$(VIEWS_IN)/mci.odb FLOW_SDC=$(SHIFT_SDC) FLOW_CORNERS="slow fast" \
+	  FLOW_SPEFS="slow $(VIEWS_OUT)/mci_slow_1p08V_125C.spef fast $(VIEWS_OUT)/mci_fast_1p32V_m40C.spef" \
+	  FLOW_SDC_OUT=$(VIEWS_WORK)/mci_shift_written.sdc FLOW_THREADS=$(VIEWS_THREADS) \
+	  $(RUN) views_shift $(VIEWS_LOGS)/views_shift.log $(LAYOUT) flow/views.tcl
+	$(call check_view_log,$(VIEWS_LOGS)/views_shift.log)
+	sed 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(VIEWS_WORK)/mci_shift_written.sdc > $@
+
 $(VIEWS_OUT)/mci.v: $(VIEWS_IN)/mci.def
 	@mkdir -p $(VIEWS_OUT)
 	cp $(VIEWS_IN)/mci.v $@
@@ -92,11 +103,12 @@ $(VIEWS_WORK)/check_views.txt: $(VIEW_FILES) $(VIEWS_WORK)/mci_func_views.sdc sc
 	  $(foreach corner,$(VIEW_CORNERS),--lib $(call view_role,$(corner))=$(VIEWS_OUT)/mci_$(corner).lib \
 	    --spef $(call view_role,$(corner))=$(VIEWS_OUT)/mci_$(corner).spef) \
 	  > $@.part || { cat $@.part; exit 1; }
-	@for corner in $(foreach corner,$(VIEW_CORNERS),$(call view_role,$(corner))); do \
-	  VIEWS=$(VIEWS_OUT) VIEW_CORNER=$$corner sta -no_splash -exit scripts/check_view_sdc.tcl \
-	    > $(VIEWS_LOGS)/view_sdc_$$corner.log 2>&1 || { tail -n 25 $(VIEWS_LOGS)/view_sdc_$$corner.log; exit 1; }; \
-	  grep '^view sdc:' $(VIEWS_LOGS)/view_sdc_$$corner.log >> $@.part; \
-	done
+	@for sdc in mci.sdc mci_shift.sdc; do for corner in $(foreach corner,$(VIEW_CORNERS),$(call view_role,$(corner))); do \
+	  VIEWS=$(VIEWS_OUT) VIEW_SDC=$$sdc VIEW_CORNER=$$corner sta -no_splash -exit scripts/check_view_sdc.tcl \
+	    > $(VIEWS_LOGS)/view_sdc_$${sdc%.sdc}_$$corner.log 2>&1 || \
+	    { tail -n 25 $(VIEWS_LOGS)/view_sdc_$${sdc%.sdc}_$$corner.log; exit 1; }; \
+	  grep '^view sdc:' $(VIEWS_LOGS)/view_sdc_$${sdc%.sdc}_$$corner.log >> $@.part; \
+	done; done
 	python3 scripts/pin_order.py --def $(VIEWS_IN)/mci.def --out $(VIEWS_WORK)/pins.rst > /dev/null
 	@cmp -s $(VIEWS_WORK)/pins.rst doc/pins.rst || { cat $@.part; \
 	  echo "views: doc/pins.rst is not the pin order of $(VIEWS_IN)/mci.def, see make pin-order" >&2; exit 1; }

@@ -109,3 +109,43 @@ The covering runs are the testbench runs named by their plusargs (``+test=NAME``
      - minor
      - Each block's footprint is fetched in the eight-cycle slot before it is used, into the second of two four-word buffers. The worst case is 6 of 8 slots on one macro. The cost is 2 x 2 x 4 more 64-bit words of flops.
      - the plan's cycle model, ``+test=virus``, ``MISSING.LATE`` in every run
+
+Review of the signed-off layout
+-------------------------------
+
+A review of the r09 layout and its run records, before release 1.0, found the cases below. Each was settled before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L-1
+     - The placer pulled the read registers toward their loads, up to 1.86 mm from the macro pin (median 185 um), with 539 repeaters on the SRAM read paths, against the plan's register at each DOUT pin.
+     - serious
+     - Each register is placed in the two rows off its macro's pin edge before global placement, with a band that keeps other cells away. Sign-off's setup slack rose from 0.340 to 0.948 ns (run r10).
+     - ``make read-registers`` (distance, cells between and slack of all 880 read paths)
+   * - L-2
+     - The fast timing view was built on nominal wires with a tenth of the technology's via resistance, so its clock-to-output could differ from sign-off's fast corner and hide hold shortfall at the top.
+     - serious
+     - Every extraction restores the technology's via resistances, and each corner's view comes from that corner's own parasitics (run r11).
+     - ``make compare-views`` (each port arc within 30 ps of flat timing, reported against sign-off)
+   * - L-3
+     - Three mutants survived, and the README named two. Mutant 15 (APB reset one edge late) showed that no run checked the exact edge at which ``presetn`` takes effect.
+     - minor
+     - ``+test=presetn`` checks the response outputs from the first sampling edge and a commit dropped at that edge. Mutants 7 and 107 need a probe inside the design, which the bench may not use, and stay listed (run r12).
+     - ``+test=presetn``, sign-off's mutants
+   * - L-4
+     - The pending row on the cell ceiling read the specification's ``cells`` limit as a misstated estimate.
+     - minor
+     - The limit is the planned ceiling, twice the estimate on purpose. The row is gone, and the plan's sizing section relates the two.
+     - sign-off's size check, ``--release``
+   * - L-5
+     - The run records gave the SRAM read paths alone.
+     - minor
+     - The release record gives the worst setup and hold path of each path group at the slow and fast corners, and the scheduler's request path in full (run r13).
+     - ``make path-groups`` (block worst slack equal to sign-off's within 5 ps)

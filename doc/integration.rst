@@ -31,8 +31,8 @@ Views
      - ``mci_slow_1p08V_125C.spef``, ``mci_typ_1p20V_25C.spef``, ``mci_fast_1p32V_m40C.spef``
      - one extraction of the final layout, with each corner's capacitance factor in its header
    * - Constraints
-     - ``mci.sdc``
-     - the functional mode, written from a session with the slow and fast corners
+     - ``mci.sdc``, ``mci_shift.sdc``
+     - the functional and the shift mode, each written from a session of its own with the slow and fast corners
 
 Corner parasitics
 ~~~~~~~~~~~~~~~~~
@@ -49,7 +49,7 @@ The functional constraints derate cells and nets by 5% early and late. The timin
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~
 
-``make check-views`` reads the views back. The netlist, the abstract, every timing view and the constraints must have the ports of the RTL with the right direction and width, and the abstract must have the pins and supply taps of the final DEF. Every port that is read must have setup and hold arcs, or clock-to-output arcs, to the clock of its own delays, and clock-to-output and clock latency must rise from the fast view to the slow one. The three SPEF files must hold the same nets, with capacitance factors rising from fast to slow and 1 at the typical corner. OpenSTA then reads the netlist, each corner's SPEF and ``mci.sdc`` at that corner alone, and must find every driven net annotated and ``check_setup`` clean.
+``make check-views`` reads the views back. The netlist, the abstract, every timing view and the constraints must have the ports of the RTL with the right direction and width, and the abstract must have the pins and supply taps of the final DEF. Every port that is read must have setup and hold arcs, or clock-to-output arcs, to the clock of its own delays, and clock-to-output and clock latency must rise from the fast view to the slow one. The three SPEF files must hold the same nets, with capacitance factors rising from fast to slow and 1 at the typical corner. OpenSTA then reads the netlist, each corner's SPEF and each mode's constraints at that corner alone, and must find every driven net annotated and ``check_setup`` clean.
 
 ``make compare-views`` holds the port arcs of each timing view to a flat timing of the same netlist, Liberty and corner parasitics in OpenSTA, with the functional constraints as sign-off reads them. A clock-to-output arc, times the derate, is compared with the arrival at the port less the clock's arrival at its first cell behind the clock port, and a setup or hold arc with the worst check from the port within the port's own clock, measured from that same point. Every arc must lie within 30 ps of the flat timing, and every port with a path must have an arc. The outside driver's delay, which the functional constraints add at each port, is counted on neither side.
 

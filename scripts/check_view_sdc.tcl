@@ -1,6 +1,7 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set views $::env(VIEWS)
 set corner $::env(VIEW_CORNER)
+set sdc $::env(VIEW_SDC)
 
 # LIBRARIES
 set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
@@ -14,7 +15,7 @@ foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} 
 read_verilog $views/mci.v
 link_design mci
 read_spef $views/mci_[dict get $cell_corners $corner].spef
-read_sdc $views/mci.sdc
+read_sdc $views/$sdc
 
 # CHECKS
 # OpenSTA also counts outputs that drive no load, which have no wires, as drivers without parasitics.
@@ -37,6 +38,6 @@ if {[llength $missing]} {
 with_output_to_variable problems { check_setup -verbose }
 if {[string trim $problems] ne ""} {
   puts $problems
-  error "view sdc: check_setup finds problems at $corner"
+  error "view sdc: check_setup finds problems with $sdc at $corner"
 }
-puts [format "view sdc: %s setup_wns_ns %.3f hold_wns_ns %.3f" $corner [worst_slack -max] [worst_slack -min]]
+puts [format "view sdc: %s %s setup_wns_ns %.3f hold_wns_ns %.3f" $sdc $corner [worst_slack -max] [worst_slack -min]]

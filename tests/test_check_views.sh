@@ -112,11 +112,13 @@ make_case rtl_unparsed
 sed 's/^  input  logic        rst_n,$/  input  logic        rst_n, input logic spare_in,/' rtl/mci.sv > "$out/rtl_unparsed.sv"
 run_check rtl_unparsed fail "$out/rtl_unparsed.sv"
 
-# OpenSTA must read the good constraints at the fast corner alone, and not those that name the slow library.
+# OpenSTA must read the good constraints of both modes at the fast corner alone, and not those that name the slow
+# library.
 run_sdc() {
   name=$1
   wanted=$2
-  VIEWS=$out/$name VIEW_CORNER=fast sta -no_splash -exit scripts/check_view_sdc.tcl > "$out/${name}_sta.txt" 2>&1
+  sdc=${3:-mci.sdc}
+  VIEWS=$out/$name VIEW_SDC=$sdc VIEW_CORNER=fast sta -no_splash -exit scripts/check_view_sdc.tcl > "$out/${name}_sta.txt" 2>&1
   status=$?
   if { [ "$wanted" = pass ] && [ "$status" -eq 0 ]; } || { [ "$wanted" = fail ] && [ "$status" -ne 0 ]; }; then
     passed=$((passed + 1))
@@ -126,6 +128,7 @@ run_sdc() {
   fi
 }
 run_sdc good pass
+run_sdc good pass mci_shift.sdc
 run_sdc sdc_library fail
 
 # A pin moved off the edge stops the pin order, and the abstract no longer matches the DEF.
