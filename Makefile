@@ -5,6 +5,9 @@ FUNC_SDC = constraints/mci_func.sdc
 SHIFT_SDC = constraints/mci_shift.sdc
 LOGS = $(BUILD)/logs
 HOOKS = tools/hooks
+# The GDS merge needs a Python with klayout's module.
+PYTHON_EXE ?= python3
+export PYTHON_EXE
 
 include tools/tools.mk
 
