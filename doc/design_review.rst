@@ -137,7 +137,7 @@ A review of the r09 layout and its run records, before release 1.0, found the ca
    * - L-3
      - Three mutants survived, and the README named two. Mutant 15 (APB reset one edge late) showed that no run checked the exact edge at which ``presetn`` takes effect.
      - minor
-     - ``+test=presetn`` checks the response outputs from the first sampling edge and a commit dropped at that edge. Mutants 7 and 107 need a probe inside the design, which the bench may not use, and stay listed (run r12).
+     - ``+test=presetn`` checks the response outputs from the first sampling edge and a commit dropped at that edge. Mutants 7 and 107 need a probe inside the design, which the bench may not use, and stay listed (run r12). The release run's draw also has mutant 24, a flag left without reset, which by reading no port can show; it is listed too (run r13).
      - ``+test=presetn``, sign-off's mutants
    * - L-4
      - The pending row on the cell ceiling read the specification's ``cells`` limit as a misstated estimate.

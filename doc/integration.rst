@@ -44,7 +44,7 @@ Each corner's file is that extraction with the capacitance unit of its header se
 Derates
 ~~~~~~~
 
-The functional constraints derate cells and nets by 5% early and late. The timing views carry these derates in their setup, hold, pulse-width and period checks, but their clock-to-output and clock tree arcs are nominal. The chip's own cell derate on the ``mci`` instance must therefore cover those arcs, and we compare them with sign-off on that basis.
+The functional constraints derate cells and nets by 5% early and late. The timing views carry these derates in their setup, hold, pulse-width and period checks, but their clock-to-output and clock tree arcs are nominal. The chip's own cell derate on the ``mci`` instance must therefore cover those arcs, and the comparison with sign-off below takes them on that basis.
 
 Checks on the views
 ~~~~~~~~~~~~~~~~~~~
@@ -53,7 +53,7 @@ Checks on the views
 
 ``make compare-views`` holds the port arcs of each timing view to a flat timing of the same netlist, Liberty and corner parasitics in OpenSTA, with the functional constraints as sign-off reads them. A clock-to-output arc, times the derate, is compared with the arrival at the port less the clock's arrival at its first cell behind the clock port, and a setup or hold arc with the worst check from the port within the port's own clock, measured from that same point. Every arc must lie within 30 ps of the flat timing, and every port with a path must have an arc. The outside driver's delay, which the functional constraints add at each port, is counted on neither side.
 
-The same run sets the arcs beside sign-off's port slacks from its last full run. The flat timing is moved to sign-off's reference registers, and sign-off's arrival or constraint at a port then follows from the difference of the two slacks. These figures are reported and not judged, because sign-off extracts with its own engine and times with the platform's copy of the cell Liberty (revision 0.1.3), while the flow and the views use the kit's (0.1.4). The comparison fails when sign-off's run read another layout, when its SPEF headers give other units than the views' files, or when a report or one of its sections is missing. The run record "Timing views on corner parasitics" gives the figures for the current layout.
+The same run sets the arcs beside sign-off's port slacks from its last full run. The flat timing is moved to sign-off's reference registers, and sign-off's arrival or constraint at a port then follows from the difference of the two slacks. These figures are reported and not judged, because sign-off extracts with its own engine and times with the platform's copy of the cell Liberty (revision 0.1.3), while the flow and the views use the kit's (0.1.4). The comparison fails when sign-off's run read another layout, when its SPEF headers give other units than the views' files, or when a report or one of its sections is missing. The run record "Timing views on corner parasitics" gives the figures for the current layout. On the release layout every view reads clock-to-output later than sign-off, by up to 19.5 ps early and 21.3 ps late at the fast corner. The chip should therefore keep 20 ps of hold margin at paths from the block's outputs, or time hold at the fast corner with the platform's copy of the Liberty.
 
 Placement and routing
 ---------------------
