@@ -96,3 +96,39 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 186 edges
      - 0
      - 799,635
+   * - :doc:`r10-read-registers`
+     - db4128e
+     - sign-off slack, electrical, clocks
+     - +0.948
+     - 0
+     - +0.084
+     - 102 edges
+     - 0
+     -
+   * - :doc:`r11-timing-views`
+     - c3a04c8
+     - hand-off views
+     - +0.922
+     -
+     - +0.097
+     -
+     -
+     -
+   * - :doc:`r12-mutants`
+     - 35348da
+     - sign-off bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`r13-release`
+     - c3a04c8
+     - whole sign-off and ``--release``, PASS
+     - +0.948
+     - 0
+     - +0.102
+     - 102 edges
+     - 0
+     - 804,973
