@@ -14,25 +14,41 @@ Views
    * - View
      - File
      - Built from
+     - Checked, and how
    * - Layout
      - ``mci.gds``
      - the final DEF, merged with the kit's cell and SRAM layouts
+     - a copy of the GDS that sign-off's DRC and LVS passed (macros as black boxes); the read-back finds the top
+       cell inside the die with every cell drawn
    * - Abstract
      - ``mci.lef``
      - the final layout: pins, obstructions and the supply taps; pin order in ``doc/pins.rst``
+     - every port bit of the RTL a pin of the right direction, each on the edge, layer and place of the final DEF,
+       the supply taps of the DEF, obstructions on every routing layer, and ``doc/pins.rst`` equal to the DEF's order
    * - Timing
      - ``mci_slow_1p08V_125C.lib``, ``mci_typ_1p20V_25C.lib``, ``mci_fast_1p32V_m40C.lib``
      - one session for each corner, which reads that corner's Liberty and parasitics alone, with the functional
        constraints less the port driving cell
+     - ports and widths against the RTL, arcs to the clock of each port's delays, clock-to-output and latency rising
+       from fast to slow; every port arc within 30 ps of flat timing at its corner (``make compare-views``), and
+       set beside sign-off's port timing without a bound
    * - Netlist
      - ``mci.v``
      - the final netlist, scan-inserted, with fill and tie cells
+     - the ports of the RTL; read by OpenSTA with each corner's SPEF, every driven net annotated. Sign-off's rtl
+       check compared the final netlist with the RTL in functional mode, 86 of 25,915 compare points on random
+       cycles rather than by proof
    * - Parasitics
      - ``mci_slow_1p08V_125C.spef``, ``mci_typ_1p20V_25C.spef``, ``mci_fast_1p32V_m40C.spef``
      - one extraction of the final layout, with each corner's capacitance factor in its header
+     - the same nets in all three, factors 0.88, 1 and 1.12; not compared net by net with sign-off's own extraction
    * - Constraints
      - ``mci.sdc``, ``mci_shift.sdc``
      - the functional and the shift mode, each written from a session of its own with the slow and fast corners
+     - two clocks and a delay on every other port, no sourced file; each mode read by OpenSTA at each corner alone
+       with ``check_setup`` clean
+
+The checks are ``make check-views`` and ``make compare-views``, both part of ``make views``. On the release layout they passed 19 of 19 and with no problem at 30 ps (run record "Timing views on corner parasitics").
 
 Corner parasitics
 ~~~~~~~~~~~~~~~~~
