@@ -130,7 +130,7 @@ This run drew mutants 0 to 31 (all) and 90 to 109 (control). Mutant 15, which r0
 * Mutant 107 (control): the late-word flag of the next-frame bilinear unit stuck at 0. No port input makes a word late, because a slot never runs out of cycles.
 * Mutant 24 (all): ``u_fetch_prev.u_sched.col_return`` is never reset. It is new in this list: r12's run on commit 35348da reported only 7 and 107 alive, with the same RTL, bench and sign-off configuration, and a repeat of ``signoff run --only bench,coverage,mutants`` at the release commit gave the same three survivors as this run. Why r12 differed was not found (:doc:`r12-mutants`). By reading the RTL: without its reset the flag holds its power-up value through the reset, and takes its first real value at the first edge after the domain leaves reset. A stray 1 there advances the column write index once and writes one column entry, but every line start clears the index before the first column word of that line arrives, and the entry is written again before it is read. So no port can show the difference. This argument is the project's reading, not a proof: sign-off's equivalence proof of the mutant stopped at its time limit. No project test catches it, and none can without a probe inside the design, which the bench may not use.
 
-Mutant 7 and 107 remain as :doc:`r12-mutants` gives them. The bars (85% of all, 70% of control) are met.
+Mutants 7 and 107 remain as :doc:`r12-mutants` gives them. For mutant 7 the review proposed comparing each macro's read count with the count the rules give. The bench sees only the ports, and the macros run on the kit's model, so such a count needs an own macro model with read counters in place of the kit's, which sign-off would then use in every simulation, gate-level included. That was not done for release 1.0. For mutant 107 an injected late word needs a force on an internal node, which the bench rules exclude. The bars (85% of all, 70% of control) are met.
 
 Worst paths by group
 --------------------
