@@ -4,9 +4,8 @@
 SIGNOFF_OUT ?= build/signoff-full
 PATHS_OUT ?= $(BUILD)/paths
 PATHS_THREADS ?= 2
-# Sign-off reads the cells' Liberty from the platform, an earlier release than the kit's own copy, so the groups
-# are timed with the same files.
-PATHS_CELL_LIBRARY_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+# The groups are timed with the cell Liberty that sign-off names for each corner.
+PATHS_CELL_LIBRARY_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 PATHS_ENV = PATHS_NETLIST=$(BUILD)/final/mci.v PATHS_DEF=$(BUILD)/final/mci.def PATHS_SDC=$(FUNC_SDC) \
   PATHS_GROUPS=scripts/path_groups_list.tcl PATHS_SIGNOFF=$(SIGNOFF_OUT) PATHS_CELL_LIBRARY_DIR=$(PATHS_CELL_LIBRARY_DIR) \
   PATHS_OUT=$(PATHS_OUT)

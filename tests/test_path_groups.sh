@@ -15,7 +15,7 @@ run() {
   shift
   env PATHS_CORNER=slow PATHS_NETLIST="$build/final/mci.v" PATHS_DEF="$build/final/mci.def" \
     PATHS_SDC=constraints/mci_func.sdc PATHS_GROUPS=scripts/path_groups_list.tcl PATHS_SIGNOFF="$signoff" \
-    PATHS_CELL_LIBRARY_DIR="$FLOW_HOME/platforms/ihp-sg13g2/lib" PATHS_OUT="$out/$name" "$@" \
+    PATHS_CELL_LIBRARY_DIR="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib" PATHS_OUT="$out/$name" "$@" \
     sta -no_splash -threads "$threads" -exit scripts/path_groups.tcl > "$out/$name.log" 2>&1
 }
 
