@@ -11,6 +11,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
+# DESIGN RULES
+# Data slew stays inside the SRAM timing tables, whose last input-slew index is 0.595 ns at the slow corner, with a
+# margin for the difference between the flow's extraction and sign-off's. Clock nets get about 3.5% of the clk period.
+set_max_transition 0.55 [current_design]
+set_max_transition -clock_path 0.30 [all_clocks]
+set_max_fanout 8 [current_design]
+
 # MODE
 # Scan shift and test bypasses are off in functional operation.
 set_case_analysis 0 [get_ports scan_en]

@@ -49,6 +49,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement and the test controls are held low in functional operation"
 
+# DESIGN RULES
+[timing]
+max_slew_ns = 0.55
+max_fanout = 8
+
 # RESET PORTS
 # Both resets are asserted and released synchronously to their own clock in operation, so they carry input
 # budgets: rst_n from the chip's reset controller, presetn with the APB inputs.
