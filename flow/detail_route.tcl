@@ -8,9 +8,9 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
 
 # FILL
-# Plain fill cells only: decap cells break the Metal1 spacing rule M1.b. Fill placed before detailed routing
-# routes clean.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Gaps of four sites or more take decap cells, the rest plain fill. Both go in before detailed routing, so the
+# router sees their Metal1 and keeps its spacing to them.
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 filler_placement $fill_cells
 global_connect
 
