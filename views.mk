@@ -137,8 +137,11 @@ $(VIEWS_WORK)/port_timing_%.tsv: $(VIEWS_OUT)/mci.v $(VIEW_SPEFS) $(FUNC_SDC) sc
 	  echo "views: timing warnings in $(VIEWS_LOGS)/port_timing_$*.log" >&2; exit 1; fi
 	@mv $@.part $@
 
+# The views' port arcs against sign-off's timing of the same ports; the basis is in the integration notes.
+VIEW_SIGNOFF_TOLERANCE_PS ?= 15
 VIEW_PORT_TIMING = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/port_timing_$(call view_role,$(corner)).tsv)
 VIEW_COMPARE_ARGS = --sdc $(VIEWS_OUT)/mci.sdc --def $(VIEWS_IN)/mci.def --signoff $(VIEWS_SIGNOFF) \
+  --signoff-tolerance-ps $(VIEW_SIGNOFF_TOLERANCE_PS) \
   $(foreach corner,$(VIEW_CORNERS),--spef $(call view_role,$(corner))=$(VIEWS_OUT)/mci_$(corner).spef \
     --flat $(call view_role,$(corner))=$(VIEWS_WORK)/port_timing_$(call view_role,$(corner)).tsv)
 
@@ -160,5 +163,5 @@ $(VIEWS_WORK)/tests/mci_fast_on_typ.lib: $(VIEWS_IN)/mci.def $(VIEWS_OUT)/mci_ty
 
 test-compare-views: $(VIEW_FILES) $(VIEW_PORT_TIMING) $(VIEWS_WORK)/tests/mci_fast_on_typ.lib \
   scripts/compare_view_ports.py scripts/check_views.py
-	bash tests/test_compare_view_ports.sh $(VIEWS_OUT) $(VIEWS_WORK) $(VIEWS_SIGNOFF) $(VIEWS_IN)/mci.def \
+	SIGNOFF_TOLERANCE_PS=$(VIEW_SIGNOFF_TOLERANCE_PS) bash tests/test_compare_view_ports.sh $(VIEWS_OUT) $(VIEWS_WORK) $(VIEWS_SIGNOFF) $(VIEWS_IN)/mci.def \
 	  $(VIEWS_WORK)/tests/mci_fast_on_typ.lib $(VIEWS_TESTS)/compare_views

@@ -297,9 +297,9 @@ def compare(corner, view, flat, signoff):
     return rows, problems
 
 
-# Each arc is held to the flat timing of the same netlist, Liberty and parasitics. Sign-off's figures are set beside
-# it and not judged, since sign-off extracts and reads its Liberty on its own.
-def summarize(corner, rows, tolerance):
+# Each arc is held to the flat timing of the same netlist, Liberty and parasitics, and, where sign-off timed the
+# same port and register, to sign-off's figure with a wider bound, since sign-off extracts with its own engine.
+def summarize(corner, rows, tolerance, signoff_tolerance):
     lines = []
     failures = []
     for direction, side, label in KINDS:
@@ -320,6 +320,8 @@ def summarize(corner, rows, tolerance):
         for row in selected:
             if abs(row[5] - row[6]) > tolerance:
                 failures.append(f"{corner} {row[3]} {label}: view {row[5]:.4f} ns, flat {row[6]:.4f} ns")
+            if row[7] is not None and abs(row[5] - row[7]) > signoff_tolerance:
+                failures.append(f"{corner} {row[3]} {label}: view {row[5]:.4f} ns, sign-off {row[7]:.4f} ns")
     for row in rows:
         if row[0] == "reference":
             lines.append(f"{corner:4} reference {row[1]}: sign-off's {row[2]} at {row[3]:.4f} ns, {row[4]:.4f} ns "
@@ -358,6 +360,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="the views' constraints, for their derates")
     parser.add_argument("--def", dest="layout", required=True, help="the layout that the views come from")
     parser.add_argument("--tolerance-ps", type=float, default=30.0)
+    parser.add_argument("--signoff-tolerance-ps", type=float, required=True,
+                        help="bound on a view arc against sign-off's timing of the same port")
     parser.add_argument("--groups", help="file for the table by port group")
     parser.add_argument("--rows", help="file for every compared arc")
     args = parser.parse_args()
@@ -395,7 +399,7 @@ def main():
             view = view_values(paths["lib"], flat[0], flat[2], derates)
             rows, problems = compare(corner, view, flat, read_signoff(args.signoff, full))
             failures += [f"{corner}: {problem}" for problem in problems]
-            text, missed = summarize(corner, rows, args.tolerance_ps / 1000)
+            text, missed = summarize(corner, rows, args.tolerance_ps / 1000, args.signoff_tolerance_ps / 1000)
             lines += text
             failures += missed
             groups += group_table(corner, rows)
@@ -413,8 +417,8 @@ def main():
         print(f"FAIL {failure}")
     if len(failures) > 40:
         print(f"FAIL and {len(failures) - 40} more")
-    print(f"compare_view_ports: {'failed' if failures else 'passed'} at a tolerance of {args.tolerance_ps:g} ps, "
-          f"{len(failures)} problems")
+    print(f"compare_view_ports: {'failed' if failures else 'passed'} at a tolerance of {args.tolerance_ps:g} ps "
+          f"against flat timing and {args.signoff_tolerance_ps:g} ps against sign-off, {len(failures)} problems")
     return 1 if failures else 0
 
 

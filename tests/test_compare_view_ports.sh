@@ -47,7 +47,7 @@ run_compare() {
       --flat "$role=$out/$name/flat/port_timing_$role.tsv")
   done
   python3 scripts/compare_view_ports.py --sdc "$out/$name/views/mci.sdc" --def "$def" --signoff "$out/$name/signoff" \
-    "${arguments[@]}" > "$out/$name.txt" 2>&1
+    --signoff-tolerance-ps "${SIGNOFF_TOLERANCE_PS:?}" "${arguments[@]}" > "$out/$name.txt" 2>&1
   status=$?
   if [ "$wanted" = pass ] && [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
@@ -94,6 +94,12 @@ make_case signoff_no_pix_valid
 grep -v -P '^slack\t(max|min)\toutput (setup|hold)\t\S+\t\S+\tpix_valid\t' "$signoff/timing/func/typ_1p20V_25C/sta.tsv" |
   replace signoff_no_pix_valid signoff/timing/func/typ_1p20V_25C/sta.tsv
 run_compare signoff_no_pix_valid fail "output pix_valid: sign-off has no"
+
+# Sign-off's setup slack at pix_valid 100 ps larger, so that its clock-to-output leaves the view's bound.
+make_case signoff_pix_valid_late
+awk -F '\t' -v OFS='\t' '$1 == "slack" && $2 == "max" && $3 == "output setup" && $6 == "pix_valid" { $5 += 0.1 } 1' \
+  "$signoff/timing/func/slow_1p08V_125C/sta.tsv" | replace signoff_pix_valid_late signoff/timing/func/slow_1p08V_125C/sta.tsv
+run_compare signoff_pix_valid_late fail "FAIL slow pix_valid .*: view .* sign-off"
 
 # No sign-off report at one corner.
 make_case signoff_missing
