@@ -297,3 +297,4 @@ include power.mk
 include irmaps.mk
 include views.mk
 include paths.mk
+include slew.mk
