@@ -281,6 +281,29 @@ The scheduler path runs from the request registers at the middle of a channel, t
 
 Port budgets count from the mean clock arrival at the registers: the row streams 4.35 ns in and out, the vector stream and strobes 3.5 ns, the pixels 3.9 ns out, APB 9 ns in and out. APB inputs feed the address decode directly, which has 11 ns.
 
+Design rules
+~~~~~~~~~~~~
+
+The cell Liberty allows 2.5 ns of slew, the top of its tables and 29% of the ``clk`` period, which is far too loose for a block whose read paths keep about 1 ns of slack. Both modes' constraints therefore set tighter limits, and sign-off holds the design to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Value
+     - Basis
+   * - Data slew
+     - 0.55 ns
+     - The SRAM timing tables end at an input slew of 0.595 ns at the slow corner (0.476 ns typical, 0.38 ns fast), and a slew past the last index is extrapolated. 0.55 ns leaves about 8% for the difference between the flow's extraction and sign-off's, and is 6.3% of the ``clk`` period. The cell tables are sampled at 0.64 and 1.26 ns around it.
+   * - Clock slew
+     - 0.30 ns
+     - About 3.5% of the ``clk`` period at the slow corner. It keeps sign-off's 150 ps at the clock pins at the typical corner within reach.
+   * - Fanout
+     - 8
+     - The cell Liberty's default, which sign-off applies to clock nets too.
+
+The limits apply to the whole design, the ``pclk`` domain included, although its period would allow more, because one value keeps the repair simple and the domain is small. The flow repairs to them after placement, after the tree, at global route and in the ECO, the last with a 20% margin on extracted wires. Nothing in OpenSTA's constraints can set a slew limit on a macro pin alone, so the SRAM inputs are held by the design-wide value, and ``make slew-report`` reports the worst slew at each macro pin class against its table.
+
 Floorplan
 ---------
 

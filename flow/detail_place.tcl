@@ -12,10 +12,14 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set_dont_use sg13g2_sdfrbp_2
 
 # Every switching port gets a buffer. Fan-out, slew and capacitance repair then also builds the trees of scan_en
-# and test_mode, which the mode's case analysis would else leave on their ports.
+# and test_mode. Their case analysis is lifted for it, because the timer gives a held net no slew and the repair
+# would else leave their long wires unbuffered. Later stages keep these trees as built here, so the repair keeps
+# the same margin as the routed ECO.
 buffer_ports
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # TIE CELLS
 source scripts/share_ties.tcl
