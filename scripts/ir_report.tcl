@@ -81,9 +81,14 @@ foreach net_name {VDD VSS} volts [list $supply 0.0] {
 }
 
 # DROP
+# IR_CURRENTS also writes each grid segment's current, from which the hand-off sums the current of each tap.
 foreach net_name {VDD VSS} volts [list $supply 0.0] {
+  set currents {}
+  if {[info exists ::env(IR_CURRENTS)] && $::env(IR_CURRENTS) ne ""} {
+    set currents [list -enable_em -em_outfile $::env(IR_OUT)/$net_name.current.csv]
+  }
   set_pdnsim_net_voltage -net $net_name -voltage $volts
   analyze_power_grid -net $net_name -vsrc $::env(IR_OUT)/$net_name.sources.csv \
-    -voltage_file $::env(IR_OUT)/$net_name.voltage.csv -error_file $::env(IR_OUT)/$net_name.errors.txt
+    -voltage_file $::env(IR_OUT)/$net_name.voltage.csv -error_file $::env(IR_OUT)/$net_name.errors.txt {*}$currents
 }
 puts "ir report: done"
