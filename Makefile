@@ -192,15 +192,17 @@ $(BUILD)/channel.png: $(BUILD)/final/mci.def flow/picture.tcl
 
 # A whole sign-off takes long. It reads no terminal, writes its log beside its folder, and waits for any other
 # sign-off on this machine to end first, so it may run as a background job.
-# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, as a release does.
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, as a release does, and HANDOFF_RUN names
+# the run in doc/handoff.rst.
 SIGNOFF_FLAGS ?=
 
 signoff: all
+	@test -n "$(HANDOFF_RUN)" || { echo "signoff: name the run for the hand-off figures, HANDOFF_RUN=rNN" >&2; exit 2; }
 	@mkdir -p build
 	flock build/signoff.lock signoff run signoff/mci.toml $(SIGNOFF_FLAGS) --out build/signoff-full < /dev/null \
 	  > build/signoff-full.log 2>&1; \
 	  status=$$?; tail -n 1 build/signoff-full.log; exit $$status
-	$(MAKE) own-checks power-ratio-final path-groups
+	$(MAKE) own-checks power-ratio-final path-groups handoff-figures
 
 signoff-early: $(BUILD)/detail_place.odb
 	signoff run signoff/mci.toml --early $(BUILD)/detail_place.def --out build/signoff-early-flow
@@ -297,3 +299,4 @@ include power.mk
 include irmaps.mk
 include views.mk
 include paths.mk
+include handoff.mk
