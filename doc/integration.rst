@@ -79,14 +79,16 @@ Signals of the block use Metal1 to Metal5. TopMetal1 and TopMetal2 inside the ou
 Supply
 ------
 
-Each rail enters at five TopMetal2 taps, three on the north edge at x = W/6, W/2 and 5W/6 and two on the south edge at x = W/4 and 3W/4, with each VDD tap beside its VSS tap. The chip's TopMetal2 straps must land on these taps, and they are the block's only supply pins. The specification's drop limit of 2% per rail at 1.25 times the virus power is shared between the levels, since their drops add. The block's own share, fed ideally at its taps, is listed in the README with the run that measured it, and the chip's grid must deliver the taps within the rest.
+Each rail enters at five TopMetal2 taps, three on the north edge at x = W/6, W/2 and 5W/6 and two on the south edge at x = W/4 and 3W/4, with each VDD tap beside its VSS tap. The chip's TopMetal2 straps must land on these taps, and they are the block's only supply pins. The specification's drop limit of 2% per rail at 1.25 times the virus power is shared between the levels, since their drops add. The block's own share, fed ideally at its taps, and the current into each tap under the virus and the workload are generated from the run that made the layout (the hand-off figures, sections Supply taps and Drop). The chip's grid must deliver the taps within the rest of the limit, and its electromigration check takes the tap currents from there.
+
+Whether the block carries decap cells is read from the final layout into the same note (section Decoupling). The layout of release 1.0 (run r13) holds plain fill only, so the chip provides the decoupling.
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 8.70 ns and ``pclk`` at 20 ns, asynchronous to each other. In the shift mode both run at 40 ns. The insertion delay of ``clk`` inside the block is about 1.7 to 2.0 ns at the slow corner (the own clock report), and the port budgets count from the mean arrival at the block's registers, so the chip balances its clock to that arrival.
+``clk`` runs at 8.70 ns and ``pclk`` at 20 ns, asynchronous to each other. In the shift mode both run at 40 ns. The port budgets count from the mean clock arrival at the block's registers, so the chip balances each clock to that arrival. The insertion delay of each clock at each corner, with that mean, is generated from the run that made the layout, on sign-off's extraction (the hand-off figures, section Clock insertion delay).
 
-Both resets must be asserted and released synchronously to their own clock in operation, within 2.0 ns of the ``clk`` edge for ``rst_n`` and 9.0 ns of the ``pclk`` edge for ``presetn``, and held low for at least two cycles. Only at power-up may they be asynchronous.
+Both resets must be asserted and released synchronously to their own clock in operation, within the input delays of their port budgets, and held low for at least two cycles. Only at power-up may they be asynchronous. The budgets of every port, with the block's slack on them at the slow and the fast corner, are in the hand-off figures, section Port budgets.
 
 Timing controller and streams
 -----------------------------
