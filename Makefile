@@ -53,7 +53,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 
 # Scripts that a stage sources besides its own
 STAGE_SCRIPTS_global_place = scripts/place_read_registers.tcl
-STAGE_SCRIPTS_detail_place = scripts/share_ties.tcl scripts/check_trees.tcl
+STAGE_SCRIPTS_detail_place = scripts/share_ties.tcl scripts/check_trees.tcl scripts/unclocked_registers.tcl
 
 # Each later stage reads the previous stage's database and writes its own, with a DEF beside it.
 define layout_stage
@@ -69,7 +69,8 @@ $(eval $(call layout_stage,scan_swap,floorplan))
 $(eval $(call layout_stage,power_grid,scan_swap))
 $(eval $(call layout_stage,global_place,power_grid))
 $(eval $(call layout_stage,scan_stitch,global_place))
-$(eval $(call layout_stage,detail_place,scan_stitch))
+$(eval $(call layout_stage,spares,scan_stitch))
+$(eval $(call layout_stage,detail_place,spares))
 
 # CLOCK TREE
 cts: $(BUILD)/clock_tree.odb
@@ -216,6 +217,7 @@ test-own-checks: test-flow test-pgrid
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" sh tests/test_reset_x.sh
 	sh tests/test_scan_flush.sh $(BUILD)/final/mci.v $(BUILD)/scan_chains.txt
 	sh tests/test_read_registers.sh $(BUILD)/final/mci.def build/tests/read_registers
+	sh tests/test_spares.sh $(BUILD) build/tests/spares
 
 # POWER INTEGRITY
 # Static drop at an assumed activity on the clock-tree database, fed at the supply taps alone.
@@ -248,7 +250,7 @@ test-pgrid:
 SIGNOFF_OUT ?= build/signoff-full
 CLOCK_OUT ?= $(BUILD)/clocks
 
-.PHONY: clock-report signoff-clock-drop reset-timing reset-x scan-flush read-registers own-checks
+.PHONY: clock-report signoff-clock-drop reset-timing reset-x scan-flush read-registers own-checks spares
 
 clock-report: $(BUILD)/final/mci.gds
 	@mkdir -p $(CLOCK_OUT)
@@ -289,7 +291,18 @@ read-registers: $(BUILD)/final/mci.gds
 	  grep '^read registers:' $(READ_OUT)/$$corner.log; [ $$status -eq 0 ] || exit 1; \
 	done
 
-own-checks: check-floorplan clock-report signoff-clock-drop reset-timing reset-x scan-flush read-registers
+# Spare cells in the final layout: each one of the plan's count, tied, open and fixed where detailed placement
+# put it.
+spares: $(BUILD)/spares.txt
+
+$(BUILD)/spares.txt: $(BUILD)/final/mci.def $(BUILD)/detail_place.def scripts/list_spares.py scripts/check_floorplan.py \
+  flow/settings.tcl
+	python3 scripts/list_spares.py --settings flow/settings.tcl --placed $(BUILD)/detail_place.def $< > $@.part \
+	  || (grep -E '^FAIL|^spares' $@.part | head -n 20; exit 1)
+	@mv $@.part $@
+	@sed -n '/^type /,$$p' $@
+
+own-checks: check-floorplan clock-report signoff-clock-drop reset-timing reset-x scan-flush read-registers spares
 
 include tools/equivalence.mk
 include ci.mk

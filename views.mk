@@ -97,7 +97,7 @@ $(VIEWS_OUT)/mci.gds: $(VIEWS_IN)/mci.gds
 # OpenSTA reads the netlist, the parasitics and the constraints at each corner, apart from the layout tools.
 # The committed pin order must be that of the final DEF.
 $(VIEWS_WORK)/check_views.txt: $(VIEW_FILES) $(VIEWS_WORK)/mci_func_views.sdc scripts/check_views.py \
-  scripts/pin_order.py scripts/check_view_sdc.tcl rtl/mci.sv doc/pins.rst
+  scripts/pin_order.py scripts/check_view_sdc.tcl scripts/unclocked_registers.tcl rtl/mci.sv doc/pins.rst
 	python3 scripts/check_views.py --rtl rtl/mci.sv --settings flow/settings.tcl --def $(VIEWS_IN)/mci.def \
 	  --sdc $(VIEWS_WORK)/mci_func_views.sdc --views $(VIEWS_OUT) \
 	  $(foreach corner,$(VIEW_CORNERS),--lib $(call view_role,$(corner))=$(VIEWS_OUT)/mci_$(corner).lib \

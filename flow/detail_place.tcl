@@ -33,6 +33,14 @@ foreach port {scan_en test_mode} {
 # LEGALIZE
 detailed_placement
 
+# Spare cells stay on the sites that this first legalization gave them. The database calls this FIRM, and the
+# DEF writes it as FIXED.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # SETUP REPAIR
 estimate_parasitics -placement
 repair_timing -setup
@@ -45,11 +53,17 @@ report_worst_slack -max
 
 # CHECKS
 # An unconstrained endpoint or an unclocked register stops the flow here, and so does a supply pin off the grid.
-# A constraint that matches nothing is caught from the stage's log.
+# A constraint that matches nothing is caught from the stage's log. Spare flops are the only registers left
+# without a clock.
 check_tree scan_en 8
 check_tree test_mode 8
-if {![check_setup -unconstrained_endpoints -no_clock -loops -generated_clocks]} {
-  error "detail place: the constraints leave endpoints unconstrained or registers unclocked"
+if {![check_setup -unconstrained_endpoints -loops -generated_clocks]} {
+  error "detail place: the constraints leave endpoints unconstrained"
+}
+source scripts/unclocked_registers.tcl
+set unclocked [unclocked_registers $spare_prefix]
+if {[llength $unclocked]} {
+  error "detail place: [llength $unclocked] registers have no clock, such as [lindex $unclocked 0]"
 }
 check_power_grid -net VDD
 check_power_grid -net VSS

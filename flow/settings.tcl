@@ -47,6 +47,24 @@ set tap_depth 8.0
 # PLACEMENT
 set place_density 0.60
 
+# SPARE CELLS
+# Each cluster holds these cells and tie-low cells of its own. The uniform grid is columns by rows over the
+# core, channel clusters count per frame and unit clusters per instance. A cluster takes the least crowded place
+# within the search radius of its point, and unit clusters must end within the reach of a cell of their unit.
+set spare_prefix spare
+set spare_cells {sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_mux2_1 1 sg13g2_sdfrbp_1 2}
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 6
+set spare_uniform_grid {5 3}
+set spare_channel_clusters 4
+set spare_units {scheduler u_fetch_prev.u_sched scheduler u_fetch_next.u_sched line_control u_line_ctrl}
+set spare_scheduler_clusters 2
+set spare_line_control_clusters 3
+set spare_search 60.0
+set spare_unit_bin 100.0
+set spare_unit_search 30.0
+set spare_unit_reach 60.0
+
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16

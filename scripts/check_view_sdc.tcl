@@ -35,9 +35,18 @@ if {[llength $missing]} {
   puts [join [lrange $missing 0 19] "\n"]
   error "view sdc: [llength $missing] driven nets without parasitics at $corner"
 }
-with_output_to_variable problems { check_setup -verbose }
+# Every check but the one for unclocked registers, which spare flops would fail with their clock pins tied low
+with_output_to_variable problems {
+  check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks
+}
 if {[string trim $problems] ne ""} {
   puts $problems
   error "view sdc: check_setup finds problems with $sdc at $corner"
+}
+source flow/settings.tcl
+source scripts/unclocked_registers.tcl
+set unclocked [unclocked_registers $spare_prefix]
+if {[llength $unclocked]} {
+  error "view sdc: [llength $unclocked] registers have no clock with $sdc at $corner, such as [lindex $unclocked 0]"
 }
 puts [format "view sdc: %s %s setup_wns_ns %.3f hold_wns_ns %.3f" $sdc $corner [worst_slack -max] [worst_slack -min]]

@@ -9,6 +9,8 @@ set loads_by_level [dict create]
 foreach {master port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set loads {}
   foreach tie [get_cells -quiet -filter "ref_name == $master"] {
+    # Spare cells keep the ties of their own cluster.
+    if {[string match ${::spare_prefix}_* [get_full_name $tie]]} continue
     set net [get_nets -of_objects [get_pins [get_full_name $tie]/$port]]
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       set iterm [sta::sta_to_db_pin $pin]

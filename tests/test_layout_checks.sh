@@ -44,6 +44,21 @@ expect macro_clocks_pass pass $?
 run_checks macro_clocks_fail "report_macro_clocks $out/macro_clocks_fail.txt 0.001"
 expect macro_clocks_fail fail $?
 
+# Spare flops are the only registers without a clock; a real one cut from its tree must be found.
+unclocked='source scripts/unclocked_registers.tcl
+set found [unclocked_registers $spare_prefix]
+if {[llength $found]} { error "unclocked: $found" }'
+run_checks unclocked_pass "$unclocked"
+expect unclocked_pass pass $?
+run_checks unclocked_fail 'foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $scan_flop_cell && ![string match ${spare_prefix}_* [$inst getName]]} {
+    [$inst findITerm CLK] disconnect
+    break
+  }
+}
+'"$unclocked"
+expect unclocked_fail fail $?
+
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 $PYTHON_EXE scripts/write_gds.py --def "$build/final/mci.def" --tech "$platform/sg13g2.lyt" \
