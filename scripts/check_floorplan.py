@@ -462,7 +462,9 @@ class Checker:
         nets = self.layout["nets"]
         scan_flop = self.settings["scan_flop_cell"]
         gate = self.settings["clock_gate_cell"]
-        flops = {n for n, c in components.items() if c["master"] == scan_flop}
+        spare = self.settings["spare_prefix"] + "_"
+        spares = {n for n, c in components.items() if c["master"] == scan_flop and unescape(n).startswith(spare)}
+        flops = {n for n, c in components.items() if c["master"] == scan_flop} - spares
         others = [n for n, c in components.items() if re.match(r"sg13g2_(s?dfr|dl[lh]|sdfbb)", c["master"])
                   and c["master"] != scan_flop]
         self.expect(not others, f"every flop is a {scan_flop}" + (f" ({others[0]} is not)" if others else ""))
@@ -509,7 +511,7 @@ class Checker:
         odd = [f for f, c in clock_of.items() if c not in ("clk", "pclk")]
         self.expect(not odd, "every scan flop is clocked from clk or pclk"
                     + (f" ({len(odd)} not, such as {odd[0]} from {clock_of[odd[0]]})" if odd else ""))
-        enables = [n for n, c in components.items() if c["master"] in (scan_flop, gate)]
+        enables = [n for n, c in components.items() if c["master"] in (scan_flop, gate) and n not in spares]
         loose = [n for n in enables if trace_back(net_of.get((n, "SCE")), "data") != "scan_en"]
         self.expect(not loose, f"every scan flop and clock gate takes scan_en on SCE"
                     + (f" ({len(loose)} not, such as {loose[0]})" if loose else ""))
@@ -548,6 +550,9 @@ class Checker:
             chain = []
             while len(stops) == 1 and stops[0][0] != "PIN":
                 flop = stops[0][0]
+                if flop in spares:
+                    problems.append(f"chain {index} reaches the spare flop {unescape(flop)}")
+                    break
                 if flop in stitched or flop in chain:
                     problems.append(f"chain {index} loops at {flop}")
                     break
@@ -577,7 +582,20 @@ class Checker:
         self.expect(bool(lengths["clk"]) and max(lengths["clk"]) - min(lengths["clk"]) <= 1,
                     f"clk chains are balanced (lengths {sorted(set(lengths['clk']))})")
         missing = flops - stitched
-        self.expect(not missing, f"every scan flop is on a chain ({len(missing)} are not)")
+        self.expect(not missing, f"every scan flop is on a chain ({len(missing)} are not"
+                    + (f", such as {unescape(sorted(missing)[0])})" if missing else ")"))
+
+        # Spare flops keep every input on a tie cell: the clock never toggles, reset holds Q low, and shift
+        # never selects them.
+        tie = self.settings["spare_tie_cell"]
+        loose = []
+        for flop in sorted(spares):
+            for pin in ("CLK", "RESET_B", "SCE", "SCD", "D"):
+                source = driver(net_of.get((flop, pin))) if net_of.get((flop, pin)) else None
+                if source is None or source[0] == "PIN" or components[source[0]]["master"] != tie:
+                    loose.append(f"{unescape(flop)}/{pin}")
+        self.expect(not loose, f"{len(spares)} spare flops have clock, reset, scan and data inputs on {tie} cells"
+                    + (f" ({len(loose)} pins not, such as {loose[0]})" if loose else ""))
 
 
 def main():

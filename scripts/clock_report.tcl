@@ -25,13 +25,19 @@ read_sdc constraints/mci_func.sdc
 read_spef $spef_file
 
 # SINKS
-# Registers are the flops; clock gates belong to the tree. Macros are clocked at A_CLK.
+# Registers are the flops; clock gates belong to the tree. Macros are clocked at A_CLK. Spare flops have their
+# clock pins tied low and are left out by name; any other flop without a clock stops the report.
+source flow/settings.tcl
 set sinks [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
-  if {[string match sg13g2_*df* $cell]} {
-    dict lappend sinks register $pin
+  set cell [get_cells -of_objects $pin]
+  if {![string match sg13g2_*df* [get_property $cell ref_name]]} continue
+  if {[string match ${spare_prefix}_* [get_full_name $cell]]} continue
+  if {[llength [get_property $pin clocks]] == 0} {
+    puts "clock report: no clock at [get_full_name $pin]"
+    exit 2
   }
+  dict lappend sinks register $pin
 }
 foreach pin [get_pins -hierarchical */A_CLK] {
   dict lappend sinks macro $pin

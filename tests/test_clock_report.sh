@@ -32,5 +32,17 @@ else
   passed=$((passed + 1))
 fi
 
+# A flop that is no spare must have a clock: a spare flop renamed stops the report.
+sed 's/spare_uniform_0_sdfrbp_0/u_orphan_flop/g' "$build/final/mci.def" > "$out/orphan.def"
+CLOCK_DEF=$out/orphan.def CLOCK_SPEF=$build/eco.spef CLOCK_REPORT=$out/clocks_orphan.txt CLOCK_SKEW_LIMIT=0.6 \
+  openroad -exit -no_init scripts/clock_report.tcl > "$out/orphan.log" 2>&1
+if [ $? -ne 0 ] && grep -q 'no clock at u_orphan_flop/CLK' "$out/orphan.log"; then
+  passed=$((passed + 1))
+else
+  echo "clocks: a flop without a clock that is no spare passes, see $out/orphan.log"
+  failed=$((failed + 1))
+fi
+rm -f "$out/orphan.def"
+
 echo "clocks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
