@@ -301,6 +301,54 @@ Signals route on Metal1 to Metal5. The grid has Metal1 followpins, Metal5 stripe
 
 The limit is 2% (24 mV) per rail at 1.25 times the power-virus power, so 1.6% at the virus's own power, and 1.2% at clock buffers. Each channel holds over 1,100 flops and about 140 leaf clock buffers that cannot leave it, so the channel grid is sized for the clock-buffer limit from the first grid.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry spare cells, so that a functional fix after tape-out can be made in the metal layers alone. They come in clusters, each a small set of the gates that most fixes need, two flops of the design's own type and the tie cells that hold their inputs.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``
+     - 1 each
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+   * - ``sg13g2_tielo``
+     - 6
+
+There are 30 clusters, so 390 spare gates and flops and 180 ties. That is 1.5% of the 26,114 logic cells of sign-off's count of the synthesized netlist (run r13), inside the usual 1 to 2%. The flops are about a sixth of the spares, against a quarter of the logic, because most fixes change a condition rather than add state.
+
+.. list-table:: Clusters by region
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Placed at
+   * - ``uniform``
+     - 15
+     - a grid of 5 columns and 3 rows over the core
+   * - ``channel``
+     - 8
+     - 4 along each frame's channel, at a quarter and three quarters of its height in turn
+   * - ``scheduler``
+     - 4
+     - the two densest 100 um bins of each ``u_sched``
+   * - ``line_control``
+     - 3
+     - the three densest 100 um bins of ``u_line_ctrl``
+
+The grid's rows fall in the two channels and the center band, so 18 of the 30 clusters serve the channels. Each cluster takes the least crowded free place within 60 um of its point (30 um for the unit clusters), clear of the macro halos.
+
+Every spare input is tied low by a tie cell of its own cluster, at most six pins to a tie, and every output is left open. A spare flop has its own tie for all of ``CLK``, ``RESET_B``, ``SCE``, ``SCD`` and ``D``: the clock never toggles, the reset holds Q at 0 so the flop has a known state from power-up, and with the scan enable low no shift reaches it. Spare flops are not clocked and not on any scan chain.
+
+The spares are added after scan stitching and before detailed placement, because their places follow the placed units. The first legalization of detailed placement puts them on sites, and they are then fixed. The combinational spares, the ties and the tie nets are dont_touch, which keeps them from buffer removal, resizing and the tie repairs. The spare flops are not dont_touch, because a dont_touch flop stops the tree builder, and nothing in the flow removes or moves them.
+
+Each spare is named ``spare_<region>_<cluster>_<type>_<n>`` (``spare_channel_3_nor2_1``), with ties ``spare_<region>_<cluster>_tielo_<n>`` on nets ``spare_<region>_<cluster>_tie_<n>``. The flow's checks of unclocked and unstitched flops pass over spare flops by this prefix alone, and ``make spares`` lists every spare of the final layout and fails unless each one of the count above is fixed, tied and open.
+
 Sizing
 ------
 
