@@ -200,7 +200,18 @@ signoff: all
 	flock build/signoff.lock signoff run signoff/mci.toml $(SIGNOFF_FLAGS) --out build/signoff-full < /dev/null \
 	  > build/signoff-full.log 2>&1; \
 	  status=$$?; tail -n 1 build/signoff-full.log; exit $$status
-	$(MAKE) own-checks power-ratio-final path-groups
+	$(MAKE) mutant-list own-checks power-ratio-final path-groups
+
+# Drawn mutants and their verdicts, against those of release 1.0
+MUTANT_BASE ?= runs/excerpts/r13-mutants.tsv
+
+.PHONY: mutant-list test-mutant-list
+
+mutant-list:
+	python3 scripts/mutant_list.py $(SIGNOFF_OUT) --compare $(MUTANT_BASE)
+
+test-mutant-list:
+	sh tests/test_mutant_list.sh $(SIGNOFF_OUT) build/tests/mutant_list
 
 signoff-early: $(BUILD)/detail_place.odb
 	signoff run signoff/mci.toml --early $(BUILD)/detail_place.def --out build/signoff-early-flow
