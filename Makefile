@@ -205,13 +205,22 @@ signoff: all
 # Drawn mutants and their verdicts, against those of release 1.0
 MUTANT_BASE ?= runs/excerpts/r13-mutants.tsv
 
-.PHONY: mutant-list test-mutant-list
+.PHONY: mutant-list test-mutant-list mutant-random-init
 
 mutant-list:
 	python3 scripts/mutant_list.py $(SIGNOFF_OUT) --compare $(MUTANT_BASE)
 
 test-mutant-list:
 	sh tests/test_mutant_list.sh $(SIGNOFF_OUT) build/tests/mutant_list
+
+# Mutant 24 against the RTL from random start states, as a patched copy of the RTL and in sign-off's own model
+MUTANT_PATCH ?= tests/cases/mutant24_col_return_no_reset.patch
+MUTANT_NUMBER ?= 24
+MUTANT_SEEDS ?= 1-16
+
+mutant-random-init:
+	python3 scripts/mutant_random_init.py --patch $(MUTANT_PATCH) --number $(MUTANT_NUMBER) --seeds $(MUTANT_SEEDS) \
+	  --signoff $(SIGNOFF_OUT) --out build/mutant_random_init
 
 signoff-early: $(BUILD)/detail_place.odb
 	signoff run signoff/mci.toml --early $(BUILD)/detail_place.def --out build/signoff-early-flow
