@@ -33,6 +33,21 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
 
+# TEST TREES
+# The scan_en and test_mode trees were built at placement and kept untouched since, while the flops they feed
+# moved. Case analysis gives their nets no slew, so they are repaired here on the extracted wires with it lifted.
+source scripts/check_trees.tcl
+set test_nets [concat [check_tree scan_en 8] [check_tree test_mode 8]]
+foreach net $test_nets {
+  $net setDoNotTouch false
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach net [concat [check_tree scan_en 8] [check_tree test_mode 8]] {
+  $net setDoNotTouch true
+}
+
 # The hooks add the options that keep registers where the tree clustered them.
 set repair_options {}
 source_hooks repair
@@ -58,7 +73,6 @@ close $file
 check_placement -verbose
 
 # CHECKS
-source scripts/check_trees.tcl
 check_tree clk 8
 check_tree pclk 8
 check_tree scan_en 8
