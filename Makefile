@@ -1,4 +1,4 @@
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 4
 BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 FUNC_SDC = constraints/mci_func.sdc
