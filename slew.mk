@@ -4,8 +4,8 @@
 SLEW_OUT ?= $(BUILD)/slews
 SLEW_CORNERS ?= slow fast
 SLEW_THREADS ?= 4
-SLEW_LIMIT_DATA ?= 0.6
-SLEW_LIMIT_CLOCK ?= 0.3
+SLEW_LIMIT_DATA ?= 0.55
+SLEW_LIMIT_CLOCK ?= 0.30
 SLEW_FANOUT_LIMIT ?= 8
 SLEW_CELL_LIBRARY_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 SLEW_MACRO_LIBRARY_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib

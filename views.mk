@@ -138,7 +138,7 @@ $(VIEWS_WORK)/port_timing_%.tsv: $(VIEWS_OUT)/mci.v $(VIEW_SPEFS) $(FUNC_SDC) sc
 	@mv $@.part $@
 
 # The views' port arcs against sign-off's timing of the same ports; the basis is in the integration notes.
-VIEW_SIGNOFF_TOLERANCE_PS ?= 15
+VIEW_SIGNOFF_TOLERANCE_PS ?= 100
 VIEW_PORT_TIMING = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/port_timing_$(call view_role,$(corner)).tsv)
 VIEW_COMPARE_ARGS = --sdc $(VIEWS_OUT)/mci.sdc --def $(VIEWS_IN)/mci.def --signoff $(VIEWS_SIGNOFF) \
   --signoff-tolerance-ps $(VIEW_SIGNOFF_TOLERANCE_PS) \

@@ -69,7 +69,9 @@ Checks on the views
 
 ``make compare-views`` holds the port arcs of each timing view to a flat timing of the same netlist, Liberty and corner parasitics in OpenSTA, with the functional constraints as sign-off reads them. A clock-to-output arc, times the derate, is compared with the arrival at the port less the clock's arrival at its first cell behind the clock port, and a setup or hold arc with the worst check from the port within the port's own clock, measured from that same point. Every arc must lie within 30 ps of the flat timing, and every port with a path must have an arc. The outside driver's delay, which the functional constraints add at each port, is counted on neither side.
 
-The same run sets the arcs beside sign-off's port slacks from its last full run. The flat timing is moved to sign-off's reference registers, and sign-off's arrival or constraint at a port then follows from the difference of the two slacks. These figures are reported and not judged, because sign-off extracts with its own engine and times with the platform's copy of the cell Liberty (revision 0.1.3), while the flow and the views use the kit's (0.1.4). The comparison fails when sign-off's run read another layout, when its SPEF headers give other units than the views' files, or when a report or one of its sections is missing. The run record "Timing views on corner parasitics" gives the figures for the current layout. On the release layout every view reads clock-to-output later than sign-off, by up to 19.5 ps early and 21.3 ps late at the fast corner. The chip should therefore keep 20 ps of hold margin at paths from the block's outputs, or time hold at the fast corner with the platform's copy of the Liberty.
+The same run holds the arcs to sign-off's port timing from its last full run. The flat timing is moved to sign-off's reference registers, and sign-off's arrival or constraint at a port then follows from the difference of the two slacks. Sign-off, the flow, the ECO and the views all read the kit's cell and SRAM Liberty, so the remaining difference is the extraction: sign-off extracts the layout with its own engine, and the views and the flat timing use the layout tool's extraction. Each arc must lie within 100 ps of sign-off's figure. The bound is about 3% of the tightest port budget (3.5 ns), which the chip's setup analysis absorbs. The part that makes a view optimistic for the chip's hold, a clock-to-output that reads later than sign-off's, is covered by the hold margin below. The comparison also fails when sign-off's run read another layout, when its SPEF headers give other units than the views' files, or when a report or one of its sections is missing.
+
+On the release 1.1 layout every view reads clock-to-output later than sign-off, by up to 40.5 ps early and 49.7 ps late at the fast corner and up to 92 ps late at the slow corner (run record "Release 1.1"). With the same Liberty on both sides, the flat timing alone already differs from sign-off by up to 74 ps at the slow corner, so the extraction accounts for most of it. The chip should therefore keep 45 ps of hold margin at paths from the block's outputs at the fast corner.
 
 Placement and routing
 ---------------------
