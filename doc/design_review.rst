@@ -149,3 +149,43 @@ A review of the r09 layout and its run records, before release 1.0, found the ca
      - minor
      - The release record gives the worst setup and hold path of each path group at the slow and fast corners, and the scheduler's request path in full (run r13).
      - ``make path-groups`` (block worst slack equal to sign-off's within 5 ps)
+
+Review of the release 1.0 hand-off
+----------------------------------
+
+A review of release 1.0 (run r13) from the chip's side found the cases below. The RTL stayed frozen, and each case was settled before the release 1.1 run (run r14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H-1
+     - Sign-off timed against the platform's copy of the cell Liberty (revision 0.1.3) while the flow, the ECO and the views read the kit's (0.1.4), so slacks differed by 30 to 75 ps and the chip was asked for hold margin on a difference of the block's own making.
+     - serious
+     - Sign-off names the kit's cell and SRAM Liberty at every corner. The views are held to sign-off's port timing within a stated bound, and the difference that remains comes from the two extraction engines.
+     - sign-off's corners and slack checks, ``make compare-views``
+   * - H-2
+     - The integration notes gave the insertion delay of ``clk`` as 1.7 to 2.0 ns by hand, while the release measured 2.1 to 2.5 ns.
+     - serious
+     - The figures that the chip needs (insertion delay by clock and corner, port budgets with the block's slack, tap currents, drop share, decoupling) are generated from the run that made the layout into ``doc/handoff.rst``.
+     - ``make handoff-figures``, part of ``make signoff``
+   * - H-3
+     - Slews were held only to the library's 2.5 ns. Nearly 1,900 data nets were over 0.6 ns at the slow corner, and the scheduler's request path reached 1.04 ns.
+     - serious
+     - Both modes set a data slew of 0.55 ns, inside the SRAM tables, a clock slew of 0.30 ns and a fanout of 8, and sign-off holds them. The flow repairs to them, the scan-enable tree with its case analysis lifted.
+     - sign-off's electrical check, ``make slew-report``
+   * - H-4
+     - The layout held no spare cells, so any fix after tape-out would need new base layers.
+     - serious
+     - 390 spare cells in 30 clusters, spread over the core with more in the channels and beside the schedulers and the line controller, are placed before legalization and fixed.
+     - ``make spares``, the floorplan check's scan rule
+   * - H-5
+     - Mutant 24 changed verdict between two runs, and the records kept only the survivors.
+     - minor
+     - Every mutant run writes its drawn list, compared with release 1.0's. Mutant 24 was run from 16 random start states and never reached a port, so it stays listed.
+     - ``make mutant-list``, ``make mutant-random-init``

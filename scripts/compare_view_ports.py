@@ -69,8 +69,13 @@ def view_values(path, clocks, ports, derates):
             if kind == "rising_edge":
                 early = "sdf_cond" in timing.attributes
                 clock_slew = early_clock if early else late_clock
+                # The view's output pin carries the capacitance of the block's own wire to it, and a timer at the
+                # top adds that to the outside load when it looks up the arc.
+                if "capacitance" not in pin.attributes:
+                    raise ViewError(f"{path}: output {name} has no capacitance")
+                load = ports[name]["load"] + float(pin.attributes["capacitance"])
                 delays = [lookup(library, table, {"input_net_transition": clock_slew,
-                                                  "total_output_net_capacitance": ports[name]["load"]})
+                                                  "total_output_net_capacitance": load})
                           for part in ("cell_rise", "cell_fall") for table in timing.find(part)]
                 if not delays:
                     raise ViewError(f"{path}: pin {name} has a clock-to-output arc without cell_rise or cell_fall")
