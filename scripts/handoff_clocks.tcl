@@ -78,9 +78,18 @@ proc clock_of {pin} {
 set sinks [open $out/sinks.tsv w]
 puts $sinks "clock\tkind\tpin\tarrival_ns"
 set counts [dict create]
+# Spare flops have their clock pins tied low and are left out by name; any other flop needs exactly one clock.
+source flow/settings.tcl
 foreach pin [get_pins -hierarchical */CLK] {
-  if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} {
+  set cell [get_cells -of_objects $pin]
+  if {![string match sg13g2_*df* [get_property $cell ref_name]]} {
     continue
+  }
+  if {[string match ${spare_prefix}_* [get_full_name $cell]]} {
+    continue
+  }
+  if {[llength [get_property $pin clocks]] == 0} {
+    stop "register clock pin [get_full_name $pin] has no clock"
   }
   set clock [clock_of $pin]
   if {$clock eq ""} {
