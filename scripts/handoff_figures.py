@@ -492,7 +492,9 @@ def supply_section(arguments, figures):
     logs = {rail: read_ir_log(os.path.join(signoff_ir, f"{rail}.log")) for rail in RAILS}
     supply = number(logs["VDD"]["Supply voltage"], "Supply voltage")
     power_mw = number(logs["VDD"]["Total power"], "Total power") * 1000
-    if abs(power_mw - figures["power_mw"]) > 0.05:
+    # The drop analysis prints three digits and gives the decap cells no power, so it may read up to their
+    # leakage, which is most of the design's, below sign-off's power figure.
+    if not -0.05 <= figures["power_mw"] - power_mw <= figures["leakage_power_mw"] + 0.05:
         raise FigureError(f"{signoff_ir}: power {power_mw} mW is not sign-off's power_mw {figures['power_mw']}")
     runs = ("virus", "virus, own", "workload")
     folders = {"virus": signoff_ir, "virus, own": arguments.virus, "workload": arguments.workload}
