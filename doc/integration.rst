@@ -71,7 +71,7 @@ Checks on the views
 
 The same run holds the arcs to sign-off's port timing from its last full run. The flat timing is moved to sign-off's reference registers, and sign-off's arrival or constraint at a port then follows from the difference of the two slacks. Sign-off, the flow, the ECO and the views all read the kit's cell and SRAM Liberty, so the remaining difference is the extraction: sign-off extracts the layout with its own engine, and the views and the flat timing use the layout tool's extraction. Each arc must lie within 100 ps of sign-off's figure. The bound is about 3% of the tightest port budget (3.5 ns), which the chip's setup analysis absorbs. The part that makes a view optimistic for the chip's hold, a clock-to-output that reads later than sign-off's, is covered by the hold margin below. The comparison also fails when sign-off's run read another layout, when its SPEF headers give other units than the views' files, or when a report or one of its sections is missing.
 
-On the release 1.1 layout every view reads clock-to-output later than sign-off, by up to 40.5 ps early and 49.7 ps late at the fast corner and up to 92 ps late at the slow corner (run record "Release 1.1"). With the same Liberty on both sides, the flat timing alone already differs from sign-off by up to 74 ps at the slow corner, so the extraction accounts for most of it. The chip should therefore keep 45 ps of hold margin at paths from the block's outputs at the fast corner.
+On the release 1.1 layout every view reads clock-to-output later than sign-off, by up to 42.2 ps early and 51.8 ps late at the fast corner and up to 98.9 ps late at the slow corner (run record "Release 1.1"). With the same Liberty on both sides, the flat timing alone already differs from sign-off by up to 74 ps at the slow corner, so the extraction accounts for most of it. The chip should therefore keep 45 ps of hold margin at paths from the block's outputs at the fast corner.
 
 Placement and routing
 ---------------------
@@ -83,7 +83,7 @@ Supply
 
 Each rail enters at five TopMetal2 taps, three on the north edge at x = W/6, W/2 and 5W/6 and two on the south edge at x = W/4 and 3W/4, with each VDD tap beside its VSS tap. The chip's TopMetal2 straps must land on these taps, and they are the block's only supply pins. The specification's drop limit of 2% per rail at 1.25 times the virus power is shared between the levels, since their drops add. The block's own share, fed ideally at its taps, and the current into each tap under the virus and the workload are generated from the run that made the layout (the hand-off figures, sections Supply taps and Drop). The chip's grid must deliver the taps within the rest of the limit, and its electromigration check takes the tap currents from there.
 
-Whether the block carries decap cells is read from the final layout into the same note (section Decoupling). The layout of release 1.0 (run r13) holds plain fill only, so the chip provides the decoupling.
+Whether the block carries decap cells is read from the final layout into the same note (section Decoupling). The layout of release 1.1 (run r14) carries decap cells in every gap of four sites or more.
 
 Clocks and resets
 -----------------

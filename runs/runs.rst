@@ -132,3 +132,12 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 102 edges
      - 0
      - 804,973
+   * - :doc:`r14-release`
+     - bfa10a1
+     - whole sign-off and ``--release``, PASS
+     - +0.895
+     - 0
+     - +0.080
+     - 291 edges
+     - 0
+     - 847,218
