@@ -73,6 +73,8 @@ The same run holds the arcs to sign-off's port timing from its last full run. Th
 
 On the release 1.1 layout every view reads clock-to-output later than sign-off, by up to 42.2 ps early and 51.8 ps late at the fast corner and up to 98.9 ps late at the slow corner (run record "Release 1.1"). With the same Liberty on both sides, the flat timing alone already differs from sign-off by up to 74 ps at the slow corner, so the extraction accounts for most of it. The chip should therefore keep 45 ps of hold margin at paths from the block's outputs at the fast corner.
 
+On the same layout the arcs of ``clk`` lie up to 48 ps from flat timing, over the 30 ps bound, so ``make compare-views`` fails. The ``clk`` port drives 0.11 pF, most of it the wire to a root buffer 560 um inside the block, and the views carry that wire in their arcs. In a top netlist the slow view reads the outputs of ``clk`` 17 to 31 ps later than flat timing, so the error lies on the late side, which the hold margin above covers.
+
 Placement and routing
 ---------------------
 

@@ -309,3 +309,5 @@ Not checked, and open
 * Global routing overflow rose from 102 to 291 gcell edges. Detailed routing closed clean, and the cause was not separated between spares, decap and repair buffers.
 * The routing check took 59 minutes with the decap cells, against 13 in r13.
 * The hand-off figures step of ``make signoff`` failed in the recorded run and was run again after its fix, on the same layout.
+* ``make test-compare-views`` on the 1.1 views passed 7 of 12 cases. The good case fails with the 30 ps miss above, and four broken inputs fail as wanted but their reason lines fall behind the first 40 failures that the comparison prints, so the test cannot see them. On the 1.0 views, with sign-off's timing on the kit's Liberty, it passed 11 of 12, the new case with sign-off's ``pix_valid`` slack moved by 100 ps included; the twelfth lacked its input file there.
+* Release 1.0 still builds from its tag: ``make final`` in a fresh clone of ``v1.0`` rebuilt the release 1.0 DEF (sha256 b7bdfe67dd8d4077). Its sign-off was not run again.
