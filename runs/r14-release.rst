@@ -6,7 +6,7 @@ Release 1.1 of ``mci`` is the layout built from commit a7e42a6 and recorded at c
 How the run was made
 --------------------
 
-Commit a7e42a6 was cloned into a new folder, with ``build`` a link to an empty cache folder, and ``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=r14`` ran there from 18:44:49 UTC on 2026-12-23. It built the layout from the RTL at four threads, ran ``signoff run signoff/mci.toml --record`` from 18:47:43 to 20:05:05 with SIGNOFF PASS, and then the mutant list, the own checks, the virus ratio on the final netlist and the worst paths by group, which all passed. The last step, the hand-off figures, stopped at 20:27:04: its timing session met the spare flops, whose clock pins are tied low, and OpenSTA refused to read their clocks (STA-2200). Commit fe45f27 leaves the spare flops out of that session by name and stops on any other register without a clock. ``make handoff-figures HANDOFF_RUN=r14`` then ran at that commit on a copy of the same build folder, and wrote ``doc/handoff.rst``. No flow input changed between a7e42a6 and the commits that later runs used, and the final DEF (sha256 07381ba730574b01) is the one that the trial run of the same flow built at four threads.
+Commit a7e42a6 was cloned into a new folder, with ``build`` a link to an empty cache folder, and ``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=r14`` ran there from 18:44:49 UTC on 2026-12-23. It built the layout from the RTL at four threads, ran ``signoff run signoff/mci.toml --record`` from 18:47:43 to 20:05:05 with SIGNOFF PASS, and then the mutant list, the own checks, the virus ratio on the final netlist and the worst paths by group, which all passed. The last step, the hand-off figures, stopped at 20:27:04: its timing session met the spare flops, whose clock pins are tied low, and OpenSTA refused to read their clocks (STA-2200). Commit fe45f27 leaves the spare flops out of that session by name and stops on any other register without a clock. ``make handoff-figures HANDOFF_RUN=r14`` then ran on a copy of the same build folder and stopped once more, on the power of the drop analysis (section Hand-off figures below). After commit 4efc0ec it wrote ``doc/handoff.rst``. No flow input changed between a7e42a6 and the commits that later runs used, and the final DEF (sha256 07381ba730574b01) is the one that the trial run of the same flow built at four threads.
 
 The figures that the recorded run wrote into ``runs/signoff.csv`` were committed, with the abstract's pin order, as bfa10a1. ``signoff run signoff/mci.toml --release`` then ran on bfa10a1 in the clone, into a folder of its own.
 
