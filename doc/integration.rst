@@ -30,8 +30,8 @@ Views
      - one session for each corner, which reads that corner's Liberty and parasitics alone, with the functional
        constraints less the port driving cell
      - ports and widths against the RTL, arcs to the clock of each port's delays, clock-to-output and latency rising
-       from fast to slow; every port arc within 30 ps of flat timing at its corner (``make compare-views``), and
-       set beside sign-off's port timing without a bound
+       from fast to slow; every port arc within 30 ps of flat timing at its corner and within 100 ps of sign-off's
+       port timing (``make compare-views``)
    * - Netlist
      - ``mci.v``
      - the final netlist, scan-inserted, with fill and tie cells
@@ -48,7 +48,7 @@ Views
      - two clocks and a delay on every other port, no sourced file; each mode read by OpenSTA at each corner alone
        with ``check_setup`` clean
 
-The checks are ``make check-views`` and ``make compare-views``, both part of ``make views``. On the release layout they passed 19 of 19 and with no problem at 30 ps (run record "Timing views on corner parasitics").
+The checks are ``make check-views`` and ``make compare-views``, both part of ``make views``. On the release 1.1 layout the read-back passed 19 of 19, and every arc lay within 100 ps of sign-off, but the arcs of ``clk`` missed the 30 ps bound against flat timing (run record "Release 1.1", and below).
 
 Corner parasitics
 ~~~~~~~~~~~~~~~~~
