@@ -6,6 +6,25 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
+# CLOCK ROOTS
+# Each clock port drives a short stub into a root buffer at its pin, fixed before the tree is grown from the
+# buffer's output, so that the port sees one known load and no long wire.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach port {clk pclk} {
+  set pin_box [[$block findBTerm $port] getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax]) / 1000.0}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax]) / 1000.0}]
+  insert_buffer -buffer_cell $clock_root_buffer -net $port -location [list $x $y] \
+    -buffer_name ${port}_root -net_name ${port}_root
+}
+detailed_placement
+foreach port {clk pclk} {
+  foreach iterm [[$block findNet $port] getITerms] {
+    [$iterm getInst] setPlacementStatus FIRM
+  }
+}
+
 # TREE
 # Liberty's fan-out limit of 8 binds the clock nets too, so no cluster holds more sinks.
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -14,6 +33,35 @@ source_hooks clock_tree
 set gates_before [llength [get_cells -filter "ref_name == $clock_gate_cell"]]
 estimate_parasitics -placement
 clock_tree_synthesis {*}$tree_options
+
+# The tree builder buffers the port's own net as well, with a second root cell beside the first, which is taken
+# out again. The root stays within clock_root_reach of its pin and keeps its place and size from here on.
+foreach port {clk pclk} {
+  set extra {}
+  foreach iterm [[$block findNet $port] getITerms] {
+    if {![string match ${port}_root* [[$iterm getInst] getName]]} {
+      lappend extra [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $extra] > 0} {
+    remove_buffers {*}$extra
+  }
+  set loads [[$block findNet $port] getITerms]
+  if {[llength $loads] != 1} {
+    error "clock root: $port drives [llength $loads] pins"
+  }
+  set root [[lindex $loads 0] getInst]
+  set pin_box [[$block findBTerm $port] getBBox]
+  set root_box [$root getBBox]
+  set reach [expr {(abs([$root_box xMin] + [$root_box xMax] - [$pin_box xMin] - [$pin_box xMax]) + \
+    abs([$root_box yMin] + [$root_box yMax] - [$pin_box yMin] - [$pin_box yMax])) / 2000.0}]
+  puts [format "clock root: %s drives %s (%s) %.1f um from its pin, %d cells taken out" $port [$root getName] \
+    [[$root getMaster] getName] $reach [llength $extra]]
+  if {$reach > $clock_root_reach} {
+    error "clock root: [$root getName] lies $reach um from pin $port"
+  }
+  set_dont_touch [$root getName]
+}
 
 # Macro clock pins against their read registers as the tree built them, reported for comparison with the
 # repaired tree, which the checks below limit

@@ -68,6 +68,7 @@ set spare_unit_reach 60.0
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+set clock_root_reach 25.0
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set hold_margin 0.1
