@@ -149,6 +149,7 @@ compare-views: $(VIEW_FILES) $(VIEW_PORT_TIMING) scripts/compare_view_ports.py s
 	python3 scripts/compare_view_ports.py $(VIEW_COMPARE_ARGS) \
 	  $(foreach corner,$(VIEW_CORNERS),--lib $(call view_role,$(corner))=$(VIEWS_OUT)/mci_$(corner).lib) \
 	  --groups $(VIEWS_WORK)/compare_groups.tsv --rows $(VIEWS_WORK)/compare_rows.tsv \
+	  --failures $(VIEWS_WORK)/compare_failures.txt \
 	  > $(VIEWS_WORK)/compare_ports.txt || { cat $(VIEWS_WORK)/compare_ports.txt; exit 1; }
 	@cat $(VIEWS_WORK)/compare_ports.txt
 

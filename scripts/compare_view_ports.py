@@ -307,6 +307,7 @@ def compare(corner, view, flat, signoff):
 def summarize(corner, rows, tolerance, signoff_tolerance):
     lines = []
     failures = []
+    misses = []
     for direction, side, label in KINDS:
         selected = [row for row in rows if row[0] == "port" and row[1] == direction and row[2] == side]
         with_signoff = [row for row in selected if row[7] is not None]
@@ -324,14 +325,14 @@ def summarize(corner, rows, tolerance, signoff_tolerance):
         lines.append(text)
         for row in selected:
             if abs(row[5] - row[6]) > tolerance:
-                failures.append(f"{corner} {row[3]} {label}: view {row[5]:.4f} ns, flat {row[6]:.4f} ns")
+                misses.append(f"{corner} {row[3]} {label}: view {row[5]:.4f} ns, flat {row[6]:.4f} ns")
             if row[7] is not None and abs(row[5] - row[7]) > signoff_tolerance:
-                failures.append(f"{corner} {row[3]} {label}: view {row[5]:.4f} ns, sign-off {row[7]:.4f} ns")
+                misses.append(f"{corner} {row[3]} {label}: view {row[5]:.4f} ns, sign-off {row[7]:.4f} ns")
     for row in rows:
         if row[0] == "reference":
             lines.append(f"{corner:4} reference {row[1]}: sign-off's {row[2]} at {row[3]:.4f} ns, {row[4]:.4f} ns "
                          f"in the flat timing (its own reference {row[5]})")
-    return lines, failures
+    return lines, failures, misses
 
 
 def group_table(corner, rows):
@@ -369,8 +370,10 @@ def main():
                         help="bound on a view arc against sign-off's timing of the same port")
     parser.add_argument("--groups", help="file for the table by port group")
     parser.add_argument("--rows", help="file for every compared arc")
+    parser.add_argument("--failures", help="file for every failure, of which the output shows the first 40")
     args = parser.parse_args()
     failures = []
+    misses = []
     lines = []
     groups = ["corner\tgroup\tdirection\tside\tports\tview_ns\tflat_ns\twith_signoff\tview_ns\tsignoff_ns\t"
               "difference_ps"]
@@ -404,24 +407,31 @@ def main():
             view = view_values(paths["lib"], flat[0], flat[2], derates)
             rows, problems = compare(corner, view, flat, read_signoff(args.signoff, full))
             failures += [f"{corner}: {problem}" for problem in problems]
-            text, missed = summarize(corner, rows, args.tolerance_ps / 1000, args.signoff_tolerance_ps / 1000)
+            text, missing, missed = summarize(corner, rows, args.tolerance_ps / 1000, args.signoff_tolerance_ps / 1000)
             lines += text
-            failures += missed
+            failures += missing
+            misses += missed
             groups += group_table(corner, rows)
             arcs += ["\t".join([corner, *row[1:5]] + ["" if value is None else f"{value:.6f}" for value in row[5:9]])
                      for row in rows if row[0] == "port"]
     except (ViewError, OSError, ValueError, KeyError, IndexError) as error:
         failures.append(f"comparison stopped: {type(error).__name__}: {error}")
+
+    # Stops and missing figures go ahead of the arcs out of bound, which can run to hundreds.
+    failures += misses
     for line in lines:
         print(line)
     for path, table in ((args.groups, groups), (args.rows, arcs)):
         if path:
             with open(path, "w") as target:
                 target.write("\n".join(table) + "\n")
+    if args.failures:
+        with open(args.failures, "w") as target:
+            target.writelines(f"FAIL {failure}\n" for failure in failures)
     for failure in failures[:40]:
         print(f"FAIL {failure}")
     if len(failures) > 40:
-        print(f"FAIL and {len(failures) - 40} more")
+        print(f"FAIL and {len(failures) - 40} more" + (f", every one in {args.failures}" if args.failures else ""))
     print(f"compare_view_ports: {'failed' if failures else 'passed'} at a tolerance of {args.tolerance_ps:g} ps "
           f"against flat timing and {args.signoff_tolerance_ps:g} ps against sign-off, {len(failures)} problems")
     return 1 if failures else 0
