@@ -1,5 +1,7 @@
 #!/bin/bash
 # The port comparison must pass on the written views and fail on each broken input below, for the reason given.
+# The reason is sought in the full list of failures, among those that the good case lacks, so that a case
+# can neither lose its reason behind the failures of the written views nor pass on one of them.
 set -uo pipefail
 views=${1:-build/flow/views}
 work=${2:-build/flow/views_work}
@@ -47,11 +49,15 @@ run_compare() {
       --flat "$role=$out/$name/flat/port_timing_$role.tsv")
   done
   python3 scripts/compare_view_ports.py --sdc "$out/$name/views/mci.sdc" --def "$def" --signoff "$out/$name/signoff" \
-    --signoff-tolerance-ps "${SIGNOFF_TOLERANCE_PS:?}" "${arguments[@]}" > "$out/$name.txt" 2>&1
+    --signoff-tolerance-ps "${SIGNOFF_TOLERANCE_PS:?}" "${arguments[@]}" --failures "$out/$name.failures" \
+    > "$out/$name.txt" 2>&1
   status=$?
+  if [ "$name" != good ]; then
+    grep -v -x -F -f "$out/good.failures" "$out/$name.failures" > "$out/$name.new"
+  fi
   if [ "$wanted" = pass ] && [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-  elif [ "$wanted" = fail ] && [ "$status" -ne 0 ] && grep -q -- "$reason" "$out/$name.txt"; then
+  elif [ "$wanted" = fail ] && [ "$status" -ne 0 ] && grep -q -- "$reason" "$out/$name.new"; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
