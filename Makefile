@@ -18,7 +18,7 @@ RUN = scripts/run_stage.sh
 LAYOUT_COMMON = flow/settings.tcl flow/libraries.tcl /opt/signoff/sdc.tcl
 
 .PHONY: all synth floorplan scan_swap power_grid global_place scan_stitch place timing check-floorplan picture channel-picture \
-  cts timing-cts global_route detail_route route eco final signoff signoff-early test-flow FORCE
+  cts timing-cts global_route congestion-picture detail_route route eco final signoff signoff-early test-flow FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/timing_%.stamp $(BUILD)/cts/timing_%.stamp
 
@@ -98,6 +98,18 @@ $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 	@grep '^global route:' $(LOGS)/global_route.log
 	python3 scripts/congestion_map.py --def $(BUILD)/global_route.def $(addprefix --lef ,$(FINAL_LEF)) \
 	  --report $(BUILD)/global_route_congestion.rpt --out $(BUILD)/global_route_congestion.png
+
+# The south channel's east end, where its wires turn into the gap toward the center band, on one color scale for
+# every run
+CONGESTION_AREA ?= 1500 150 2100 550
+CONGESTION_WORST ?= 8
+
+congestion-picture: $(BUILD)/global_route_congestion_channel.png
+
+$(BUILD)/global_route_congestion_channel.png: $(BUILD)/global_route.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def $(BUILD)/global_route.def $(addprefix --lef ,$(FINAL_LEF)) \
+	  --report $(BUILD)/global_route_congestion.rpt --area $(CONGESTION_AREA) --um-per-pixel 1 \
+	  --worst $(CONGESTION_WORST) --out $@
 
 $(BUILD)/detail_route.stamp: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/global_route.odb $(FUNC_SDC) flow/detail_route.tcl scripts/routed_parasitics.tcl $(LAYOUT_COMMON)

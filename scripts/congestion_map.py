@@ -87,16 +87,28 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--um-per-pixel", type=float, default=2.0)
+    parser.add_argument("--area", type=float, nargs=4, metavar=("X1", "Y1", "X2", "Y2"),
+                        help="draw only this window of the die, in um")
+    parser.add_argument("--worst", type=int, help="overflow in tracks drawn in full red, by default the report's worst")
     args = parser.parse_args()
 
     die, macros = read_def(args.def_file, read_macro_sizes(args.lef))
     boxes = read_congestion(args.report)
+    if args.area:
+        x1, y1, x2, y2 = args.area
+        if x2 <= x1 or y2 <= y1:
+            sys.exit("congestion_map: the area must run from its lower left to its upper right corner")
+        die = (max(die[0], x1), max(die[1], y1), min(die[2], x2), min(die[3], y2))
+        if die[2] <= die[0] or die[3] <= die[1]:
+            sys.exit("congestion_map: the area lies outside the die")
     scale = args.um_per_pixel
     width = int((die[2] - die[0]) / scale) + 1
     height = int((die[3] - die[1]) / scale) + 1
     pixels = bytearray([24, 24, 32] * width * height)
 
     def fill(box, color):
+        if box[2] < die[0] or box[0] > die[2] or box[3] < die[1] or box[1] > die[3]:
+            return
         x1 = max(0, int((box[0] - die[0]) / scale))
         x2 = min(width - 1, int((box[2] - die[0]) / scale))
         y1 = max(0, int((box[1] - die[1]) / scale))
@@ -106,16 +118,19 @@ def main():
             for x in range(x1, x2 + 1):
                 pixels[(row + x) * 3:(row + x) * 3 + 3] = bytes(color)
 
-    # Macros in grey; each edge over capacity from yellow (one track) to red (the worst in the report)
+    # Macros in grey, each edge over capacity from yellow (one track) to red (the worst)
     for macro in macros:
         fill(macro, (90, 90, 100))
-    worst = max([box[4] for box in boxes], default=1)
+    worst = max([box[4] for box in boxes], default=0)
+    top = args.worst or max(worst, 1)
+    shown = [box for box in boxes if box[2] >= die[0] and box[0] <= die[2] and box[3] >= die[1] and box[1] <= die[3]]
     for box in sorted(boxes, key=lambda box: box[4]):
-        share = box[4] / worst if worst > 0 else 1.0
+        share = min(1.0, box[4] / top)
         fill(box[:4], (255, int(230 * (1.0 - share)), 0))
 
     write_png(args.out, width, height, pixels)
-    print(f"congestion_map: {len(boxes)} gcell edges over capacity, worst by {worst} tracks, {len(macros)} macros, {args.out}")
+    window = f", {len(shown)} of them in the window" if args.area else ""
+    print(f"congestion_map: {len(boxes)} gcell edges over capacity{window}, worst by {worst} tracks, {len(macros)} macros, {args.out}")
 
 
 if __name__ == "__main__":
