@@ -7,10 +7,12 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
 # ROUTING RESOURCES
-# Crowding Metal2 slows detailed routing most, so global routing leaves most of its tracks to pin access.
+# Crowding Metal2 slows detailed routing most, so global routing leaves most of its tracks to pin access. Metal3
+# keeps 70% of its tracks. With half of them, the channels' horizontal wires into the gap east of the middle macro
+# column overflowed by up to 7 tracks a gcell, where the detailed router still had room.
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-$signal_layer_top 0.15
 
 # Gcell edges over the adjusted capacity, one entry each in the congestion report
