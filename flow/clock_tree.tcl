@@ -26,9 +26,12 @@ foreach port {clk pclk} {
 }
 
 # TREE
-# Liberty's fan-out limit of 8 binds the clock nets too, so no cluster holds more sinks.
+# Liberty's fan-out limit of 8 binds the clock nets too, so no cluster holds more sinks. Tree cells stand at most
+# clock_buffer_distance apart: unbounded, upper nets ran 700 um and more, and their edges reached 0.34 ns at the
+# slow corner, over the 0.30 ns clock limit, since the builder aims its slew at the registers alone.
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance]
 source_hooks clock_tree
 set gates_before [llength [get_cells -filter "ref_name == $clock_gate_cell"]]
 estimate_parasitics -placement

@@ -71,6 +71,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_root_reach 25.0
 set clock_cluster_size 8
 set clock_cluster_diameter 60
+set clock_buffer_distance 600.0
 set hold_margin 0.1
 
 # SCAN
