@@ -31,10 +31,10 @@ proc ::slew::number {name} {
 
 # SETTINGS
 set corner [::slew::setting SLEW_CORNER]
-set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
-set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set cell_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set macro_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 if {![dict exists $cell_corners $corner]} {
-  ::slew::stop "corner $corner is neither slow nor fast"
+  ::slew::stop "corner $corner is not slow, typ or fast"
 }
 set cell_corner [dict get $cell_corners $corner]
 set macro_corner [dict get $macro_corners $corner]
@@ -560,6 +560,16 @@ dict for {key value} $summary {
   puts $channel "$key $value"
 }
 close $channel
+
+# LIMITS
+foreach kind {data clock} {
+  if {$over($kind) > 0} {
+    lappend ::slew::failures "$over($kind) $kind pins over the [dict get $limits $kind] ns limit"
+  }
+}
+if {$fanout_over > 0} {
+  lappend ::slew::failures "$fanout_over data nets over a fanout of $fanout_limit"
+}
 
 if {[llength $no_slew]} {
   puts "slew report: [llength $no_slew] pins have no slew, among them [lrange $no_slew 0 4]"

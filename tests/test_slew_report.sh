@@ -1,6 +1,6 @@
 #!/bin/bash
 # The slew report must pass the signed-off layout and fail on missing or foreign inputs, on a corner or limit it
-# cannot use and on macro tables without an input transition index. The comparison must read two summaries and
+# cannot use, on pins or nets over a limit and on macro tables without an input transition index. The comparison must read two summaries and
 # the virus power of each run, and fail on a line it cannot read.
 set -uo pipefail
 build=${1:-build/flow}
@@ -53,9 +53,12 @@ mkdir -p "$out/no_spef_signoff"
 cp "$signoff/report.json" "$out/no_spef_signoff/"
 expect_fail no_spef "no_spef_signoff/parasitics/slow_1p08V_125C.spef is missing" SLEW_SIGNOFF="$out/no_spef_signoff"
 expect_fail other_def "is not the layout that" SLEW_DEF="$build/detail_route.def"
-expect_fail no_corner "is neither slow nor fast" SLEW_CORNER=typical
+expect_fail no_corner "is not slow, typ or fast" SLEW_CORNER=typical
 expect_fail bad_limit "SLEW_LIMIT_DATA is 0.6ns, not a positive number" SLEW_LIMIT_DATA=0.6ns
 expect_fail no_limit "SLEW_FANOUT_LIMIT is not set" SLEW_FANOUT_LIMIT=
+expect_fail clock_over "clock pins over the 0.2 ns limit" SLEW_LIMIT_CLOCK=0.2
+expect_fail data_over "data pins over the 0.3 ns limit" SLEW_LIMIT_DATA=0.3
+expect_fail fanout_over "data nets over a fanout of 4" SLEW_FANOUT_LIMIT=4
 
 # Macro tables with their index lines taken out.
 mkdir -p "$out/flat_macros"
