@@ -215,10 +215,10 @@ signoff: all
 	flock build/signoff.lock signoff run signoff/mci.toml $(SIGNOFF_FLAGS) --out build/signoff-full < /dev/null \
 	  > build/signoff-full.log 2>&1; \
 	  status=$$?; tail -n 1 build/signoff-full.log; exit $$status
-	$(MAKE) mutant-list own-checks power-ratio-final path-groups handoff-figures
+	$(MAKE) mutant-list own-checks slew-report power-ratio-final path-groups handoff-figures views test-compare-views
 
-# Drawn mutants and their verdicts, against those of release 1.0
-MUTANT_BASE ?= runs/excerpts/r13-mutants.tsv
+# Drawn mutants and their verdicts, against those of the last release
+MUTANT_BASE ?= runs/excerpts/r14-mutants.tsv
 
 .PHONY: mutant-list test-mutant-list mutant-random-init
 
@@ -247,6 +247,7 @@ test-flow: $(BUILD)/clock_tree.odb
 
 test-own-checks: test-flow test-pgrid
 	sh tests/test_clock_report.sh $(BUILD)
+	sh tests/test_clock_ports.sh $(BUILD) $(SIGNOFF_OUT) build/tests/clock_ports
 	sh tests/test_reset_timing.sh $(BUILD)
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" sh tests/test_reset_x.sh
 	sh tests/test_scan_flush.sh $(BUILD)/final/mci.v $(BUILD)/scan_chains.txt
@@ -284,7 +285,7 @@ test-pgrid:
 SIGNOFF_OUT ?= build/signoff-full
 CLOCK_OUT ?= $(BUILD)/clocks
 
-.PHONY: clock-report signoff-clock-drop reset-timing reset-x scan-flush read-registers own-checks spares
+.PHONY: clock-report clock-ports signoff-clock-drop reset-timing reset-x scan-flush read-registers own-checks spares
 
 clock-report: $(BUILD)/final/mci.gds
 	@mkdir -p $(CLOCK_OUT)
@@ -300,6 +301,17 @@ signoff-clock-drop: $(BUILD)/final/mci.gds
 	ln -sf $(abspath $(SIGNOFF_OUT))/ir/VDD.voltage.csv $(CLOCK_OUT)/VDD.voltage.csv
 	ln -sf $(abspath $(SIGNOFF_OUT))/ir/VSS.voltage.csv $(CLOCK_OUT)/VSS.voltage.csv
 	python3 scripts/clock_buffer_drop.py --ir $(CLOCK_OUT) --out $(CLOCK_OUT)/clock_cells_drop.tsv
+
+# Each clock port's stub into its root buffer, on sign-off's parasitics at each corner
+CLOCK_PORT_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CLOCK_PORT_ARGS = --def $(BUILD)/final/mci.def --port clk --port pclk --max-distance-um 25 --max-load-pf 0.05 \
+  $(foreach corner,$(CLOCK_PORT_CORNERS),--spef $(firstword $(subst _, ,$(corner)))=$(SIGNOFF_OUT)/parasitics/$(corner).spef \
+    --lib $(firstword $(subst _, ,$(corner)))=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$(corner).lib)
+
+clock-ports: $(BUILD)/final/mci.gds
+	@mkdir -p $(CLOCK_OUT)
+	python3 scripts/clock_ports.py $(CLOCK_PORT_ARGS) > $(CLOCK_OUT)/clock_ports.txt || { cat $(CLOCK_OUT)/clock_ports.txt; exit 1; }
+	@cat $(CLOCK_OUT)/clock_ports.txt
 
 reset-timing: $(BUILD)/final/mci.gds
 	RESET_DEF=$(BUILD)/final/mci.def RESET_SPEF=$(BUILD)/eco.spef openroad -exit -no_init scripts/reset_timing.tcl \
@@ -336,7 +348,7 @@ $(BUILD)/spares.txt: $(BUILD)/final/mci.def $(BUILD)/detail_place.def scripts/li
 	@mv $@.part $@
 	@sed -n '/^type /,$$p' $@
 
-own-checks: check-floorplan clock-report signoff-clock-drop reset-timing reset-x scan-flush read-registers spares
+own-checks: check-floorplan clock-report clock-ports signoff-clock-drop reset-timing reset-x scan-flush read-registers spares
 
 include tools/equivalence.mk
 include ci.mk
