@@ -189,3 +189,43 @@ A review of release 1.0 (run r13) from the chip's side found the cases below. Th
      - minor
      - Every mutant run writes its drawn list, compared with release 1.0's. Mutant 24 was run from 16 random start states and never reached a port, so it stays listed.
      - ``make mutant-list``, ``make mutant-random-init``
+
+Review of the release 1.1 hand-off
+----------------------------------
+
+A review of release 1.1 (run r14) from the chip's side found the cases below in the base layers, which a metal-only fix after release 1.2 will build on. The RTL stayed frozen, and each case was settled before the release 1.2 run (run r15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - J-1
+     - The tree builder put the ``clk`` root buffer 560 um inside the block, so the port drove 0.11 pF, mostly wire, and the views' ``clk`` arcs differed from flat timing by up to 48 ps against the 30 ps bound.
+     - serious
+     - A root buffer is placed and fixed beside each clock pin before the tree is built, and the tree grows from its output. The flow stops if a root lies over 25 um from its pin.
+     - ``make clock-ports``, ``make compare-views``
+   * - J-2
+     - Two upper nets of the ``clk`` tree reached 0.336 ns at the slow corner against the 0.30 ns clock slew limit. Sign-off's electrical check holds every clock pin to the design-wide 0.55 ns instead of the constraints' clock-path limit, so it passed them.
+     - serious
+     - The tree's cells stand at most 600 um apart, which keeps the upper nets short. The slew report covers both modes at all three corners and fails on any pin over its limit. The sign-off gap is listed in ``signoff/pending``.
+     - ``make slew-report``
+   * - J-3
+     - Global routing left 291 gcell edges over capacity (102 in release 1.0) at the east end of the south channel.
+     - minor
+     - Trials at global route showed that neither the spares nor the repair buffers caused it, and a second placement seed alone gave 431. Global routing now keeps 70% of the Metal3 tracks instead of half. The rest sits at strap via stacks and at the south edge's pins.
+     - ``make congestion-picture``, the global-route stage's report
+   * - J-4
+     - The view comparison's test passed 7 of 12 cases on the 1.1 views, because the broken inputs' reasons fell behind the first 40 failures that the comparison prints.
+     - minor
+     - The comparison writes every failure to a file, and each case looks for its reason among the failures that the good case lacks.
+     - ``make test-compare-views``
+   * - J-5
+     - The README and the records named releases by tags, which the repository as received does not hold.
+     - minor
+     - The README's release table names each release by its layout commit and its figures commit.
+     - README, section Releases
