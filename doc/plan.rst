@@ -272,6 +272,11 @@ The two clocks are asynchronous. Each reset pin is sampled by its own clock thro
 
 Every flop is a scan flop with asynchronous reset. Clock gates are ``mci_clock_gate`` around the kit's gate with ``scan_en`` on its test input. ``test_mode`` bypasses the reset synchronizers. There are eight chains, seven balanced chains in ``clk`` and one in ``pclk``. No chain crosses clocks or ends on the first stage of a synchronizer.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock port drives a short stub into one ``sg13g2_buf_16`` placed and fixed beside its pin, and the tree is grown from that buffer's output. The chip's tree then sees one small, known load at each clock pin, and the timing views carry no long wire inside their clock arcs. Leaf clusters hold at most 8 sinks within 60 um, the fanout limit of the cell Liberty. Tree cells stand at most 600 um apart, because the tree builder aims its slew only at the register pins and longer upper nets broke the 0.30 ns clock slew limit. Skew is held to 0.15 ns in the builder, with the macro clock pins balanced against their read registers.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
