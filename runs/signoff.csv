@@ -5,17 +5,17 @@ mci,bench_first_pixel_cycles,27
 mci,bench_first_pixel_spread_cycles,0
 mci,bench_pixels_per_kcycle,1000
 mci,bench_sram_reads_per_kcycle,2362
-mci,cell_area_um2,847218
+mci,cell_area_um2,846263
 mci,core_area_um2,5.17563e+06
 mci,die_area_um2,5.2882e+06
 mci,excepted_endpoints,684
 mci,exceptions,14
 mci,first_pixel_cycles_between_runs,0
-mci,hold_slack_ns,0.080078
+mci,hold_slack_ns,0.078621
 mci,max_delays_ns,68.7
 mci,period_ns,8.7
-mci,power_mw,82.2771
-mci,setup_slack_ns,0.895465
+mci,power_mw,83.0807
+mci,setup_slack_ns,1.0316
 mci,synth_cells,27825
 mci,timed_endpoints,32935
-mci,wire_length_um,3.44919e+06
+mci,wire_length_um,3.42634e+06
