@@ -48,7 +48,7 @@ Views
      - two clocks and a delay on every other port, no sourced file; each mode read by OpenSTA at each corner alone
        with ``check_setup`` clean
 
-The checks are ``make check-views`` and ``make compare-views``, both part of ``make views``. On the release 1.1 layout the read-back passed 19 of 19, and every arc lay within 100 ps of sign-off, but the arcs of ``clk`` missed the 30 ps bound against flat timing (run record "Release 1.1", and below).
+The checks are ``make check-views`` and ``make compare-views``, both part of ``make views``. On the release 1.2 layout the read-back passed 19 of 19, every arc lay within 30 ps of flat timing and within 100 ps of sign-off, and the comparison's test passed 12 of 12 (run record "Release 1.2", and below).
 
 Corner parasitics
 ~~~~~~~~~~~~~~~~~
@@ -71,9 +71,9 @@ Checks on the views
 
 The same run holds the arcs to sign-off's port timing from its last full run. The flat timing is moved to sign-off's reference registers, and sign-off's arrival or constraint at a port then follows from the difference of the two slacks. Sign-off, the flow, the ECO and the views all read the kit's cell and SRAM Liberty, so the remaining difference is the extraction: sign-off extracts the layout with its own engine, and the views and the flat timing use the layout tool's extraction. Each arc must lie within 100 ps of sign-off's figure. The bound is about 3% of the tightest port budget (3.5 ns), which the chip's setup analysis absorbs. The part that makes a view optimistic for the chip's hold, a clock-to-output that reads later than sign-off's, is covered by the hold margin below. The comparison also fails when sign-off's run read another layout, when its SPEF headers give other units than the views' files, or when a report or one of its sections is missing.
 
-On the release 1.1 layout every view reads clock-to-output later than sign-off, by up to 42.2 ps early and 51.8 ps late at the fast corner and up to 98.9 ps late at the slow corner (run record "Release 1.1"). With the same Liberty on both sides, the flat timing alone already differs from sign-off by up to 74 ps at the slow corner, so the extraction accounts for most of it. The chip should therefore keep 45 ps of hold margin at paths from the block's outputs at the fast corner.
+On the release 1.2 layout every view reads clock-to-output later than sign-off, by up to 19.0 ps early and 26.5 ps late at the fast corner and up to 76.9 ps late at the slow corner (run record "Release 1.2"). With the same Liberty on both sides, the flat timing alone already differs from sign-off by up to 74 ps at the slow corner, so the extraction accounts for most of it. The chip should keep 25 ps of hold margin at paths from the block's outputs at the fast corner, above the 19 ps by which the fast view's early clock-to-output reads late.
 
-On the same layout the arcs of ``clk`` lie up to 48 ps from flat timing, over the 30 ps bound, so ``make compare-views`` fails. The ``clk`` port drives 0.11 pF, most of it the wire to a root buffer 560 um inside the block, and the views carry that wire in their arcs. In a top netlist the slow view reads the outputs of ``clk`` 17 to 31 ps later than flat timing, so the error lies on the late side, which the hold margin above covers.
+The arcs of both clocks lie within 10 ps of flat timing at every corner. Each clock port drives only a short stub into its root buffer at the pin, so the views carry no long wire inside their clock arcs.
 
 Placement and routing
 ---------------------
@@ -85,12 +85,12 @@ Supply
 
 Each rail enters at five TopMetal2 taps, three on the north edge at x = W/6, W/2 and 5W/6 and two on the south edge at x = W/4 and 3W/4, with each VDD tap beside its VSS tap. The chip's TopMetal2 straps must land on these taps, and they are the block's only supply pins. The specification's drop limit of 2% per rail at 1.25 times the virus power is shared between the levels, since their drops add. The block's own share, fed ideally at its taps, and the current into each tap under the virus and the workload are generated from the run that made the layout (the hand-off figures, sections Supply taps and Drop). The chip's grid must deliver the taps within the rest of the limit, and its electromigration check takes the tap currents from there.
 
-Whether the block carries decap cells is read from the final layout into the same note (section Decoupling). The layout of release 1.1 (run r14) carries decap cells in every gap of four sites or more.
+Whether the block carries decap cells is read from the final layout into the same note (section Decoupling). The layout of release 1.2 (run r15) carries decap cells in every gap of four sites or more.
 
 Clocks and resets
 -----------------
 
-``clk`` runs at 8.70 ns and ``pclk`` at 20 ns, asynchronous to each other. In the shift mode both run at 40 ns. The port budgets count from the mean clock arrival at the block's registers, so the chip balances each clock to that arrival. The insertion delay of each clock at each corner, with that mean, is generated from the run that made the layout, on sign-off's extraction (the hand-off figures, section Clock insertion delay).
+``clk`` runs at 8.70 ns and ``pclk`` at 20 ns, asynchronous to each other. In the shift mode both run at 40 ns. Each clock pin drives a short stub into one ``sg13g2_buf_16`` beside it, the root of the block's tree, so the chip's tree sees about 0.02 pF at each clock pin at every corner (``make clock-ports``, run r15). The port budgets count from the mean clock arrival at the block's registers, so the chip balances each clock to that arrival. The insertion delay of each clock at each corner, with that mean, is generated from the run that made the layout, on sign-off's extraction (the hand-off figures, section Clock insertion delay).
 
 Both resets must be asserted and released synchronously to their own clock in operation, within the input delays of their port budgets, and held low for at least two cycles. Only at power-up may they be asynchronous. The budgets of every port, with the block's slack on them at the slow and the fast corner, are in the hand-off figures, section Port budgets.
 

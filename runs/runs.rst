@@ -141,3 +141,12 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 291 edges
      - 0
      - 847,218
+   * - :doc:`r15-release`
+     - fe230d4
+     - whole sign-off and ``--release``, PASS
+     - +1.032
+     - 0
+     - +0.079
+     - 30 edges
+     - 0
+     - 846,263
