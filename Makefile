@@ -358,3 +358,4 @@ include views.mk
 include paths.mk
 include slew.mk
 include handoff.mk
+include eco.mk
