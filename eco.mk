@@ -32,3 +32,39 @@ $(ECO_BUILD)/synth/mci.v: $(ECO_BUILD)/synth.stamp
 	@mkdir -p $(ECO_BUILD)/synth
 	@$(RUN) eco_synth $(ECO_BUILD)/logs/synth.log $(SYNTHESIZE) $(ECO_BUILD)/synth $(FUNC_SDC) $(ECO_RTL_FILES)
 	python3 scripts/cell_counts.py $@ > $(ECO_BUILD)/synth/cell_counts.txt
+
+# LAYOUT
+# The ECO starts from release 1.2's routed database, which this tree's flow rebuilds, and stops unless its final
+# DEF is the one signed off.
+ECO_PATCH ?= eco/force_blend.eco
+ECO_BASE_SHA256 = d2f6d0d4f1cff8d3
+
+.PHONY: eco-base eco-layout
+
+eco-base: $(ECO_BUILD)/base.txt
+
+$(ECO_BUILD)/base.txt: $(BUILD)/final/mci.def
+	@mkdir -p $(ECO_BUILD)
+	@hash=$$(sha256sum $< | cut -c1-16); if [ "$$hash" != "$(ECO_BASE_SHA256)" ]; then \
+	  echo "eco: $< has sha256 $$hash..., not release 1.2's $(ECO_BASE_SHA256)" >&2; exit 1; fi
+	sha256sum $(BUILD)/final/mci.def $(BUILD)/final/mci.odb $(BUILD)/final/mci.gds > $@
+
+eco-layout: $(ECO_BUILD)/final/mci.gds
+
+$(ECO_BUILD)/eco_patch.stamp: $(ECO_BUILD)/base.txt FORCE
+	@$(STAMP) $@ $(ECO_BUILD)/base.txt $(ECO_PATCH) flow/eco_patch.tcl $(LAYOUT_COMMON)
+
+$(ECO_BUILD)/eco_patch.odb: $(ECO_BUILD)/eco_patch.stamp
+	@FLOW_IN=$(BUILD)/final/mci.odb ECO_PATCH=$(ECO_PATCH) FLOW_OUT=$(ECO_BUILD) \
+	  $(RUN) eco_patch $(ECO_BUILD)/logs/eco_patch.log $(LAYOUT) flow/eco_patch.tcl
+	@grep '^eco patch:' $(ECO_BUILD)/logs/eco_patch.log | tail -n 2
+
+$(ECO_BUILD)/final/mci.def: $(ECO_BUILD)/eco_patch.odb flow/finish.tcl
+	@FLOW_IN=$(ECO_BUILD)/eco_patch.odb FLOW_OUT=$(ECO_BUILD) $(RUN) eco_finish $(ECO_BUILD)/logs/finish.log $(LAYOUT) \
+	  flow/finish.tcl
+
+$(ECO_BUILD)/final/mci.gds: $(ECO_BUILD)/final/mci.def scripts/write_gds.py
+	@$(RUN) eco_gds $(ECO_BUILD)/logs/gds.log $(PYTHON_EXE) scripts/write_gds.py --def $< --tech $(PLATFORM)/sg13g2.lyt \
+	  $(addprefix --lef ,$(FINAL_LEF)) $(addprefix --gds ,$(FINAL_GDS)) --out $@
+	@tail -n 1 $(ECO_BUILD)/logs/gds.log
+include tools/eco_equivalence.mk

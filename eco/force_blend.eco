@@ -1,0 +1,55 @@
+# CONFIDENCE.FORCE_BLEND on the spare cells of release 1.2
+# use SPARE FUNCTION [as REGISTER] PIN=NET ...   a spare takes a function, with the net of each of its pins
+# reconnect INSTANCE PIN NET                      an input of an existing cell moves to another net
+# net NAME                                        a new net
+# Flops take the register names that synthesis of the patched RTL gives them. A pin on - is left open.
+
+# APB SHADOW (pclk, cluster spare_channel_1)
+# The bit loads with the other CONFIDENCE fields on their gated clock, which synthesis enables on every write
+# to the address, so it keeps their hold multiplexer: the write select _02921_ picks pwdata[8] (net39).
+net u_apb_regs.shadow[54]
+net eco_shadow_n
+net eco_shadow_write_n
+net eco_shadow_d
+use spare_channel_1_nand2_0 nand A=_02921_ B=net39 Y=eco_shadow_write_n
+use spare_channel_1_o21ai_0 hold-mux A1=eco_shadow_n A2=_02921_ B1=eco_shadow_write_n Y=eco_shadow_d
+use spare_channel_1_sdfrbp_0 register as u_apb_regs.shadow[54]$_DFFE_PP0P_ CLK=clknet_0__00964_ D=eco_shadow_d RESET_B=net6881 SCD=u_apb_regs.shadow[19]$_DFFE_PP1P__scan SCE=net8994 Q=u_apb_regs.shadow[54] Q_N=eco_shadow_n
+
+# READ-BACK OF BIT 8 (pclk, cluster spare_channel_1)
+# _02683_ is the read setup with paddr[3:2] decoded, _02666_ the rest of the CONFIDENCE address. The product
+# with the shadow bit is ORed into the D input of prdata[8] ahead of its buffer.
+net eco_read_select_n
+net eco_read_bit
+net eco_prdata_d8
+use spare_channel_1_nand2_1 nand A=_02683_ B=_02666_ Y=eco_read_select_n
+use spare_channel_1_nor2_0 nor A=eco_read_select_n B=eco_shadow_n Y=eco_read_bit
+use spare_channel_1_mux2_0 or A0=_02809_ A1=eco_read_bit S=eco_read_bit X=eco_prdata_d8
+reconnect rebuffer14289 A eco_prdata_d8
+
+# TRANSFER REGISTER (pclk, cluster spare_channel_1)
+# Cleared by no reset, as the rest of the transfer register: a spare inverter on the cluster's tie-low net holds
+# RESET_B high.
+net u_cfg_cdc.transfer[54]
+net eco_channel_1_high
+use spare_channel_1_inv_0 tie-high A=spare_channel_1_tie_5 Y=eco_channel_1_high
+use spare_channel_1_sdfrbp_1 register as u_cfg_cdc.transfer[54]$_DFF_P_ CLK=clknet_leaf_6__00903_ D=u_apb_regs.shadow[54] RESET_B=eco_channel_1_high SCD=u_apb_regs.shadow[54] SCE=net8994 Q=u_cfg_cdc.transfer[54] Q_N=-
+reconnect u_apb_regs.shadow[38]$_DFFE_PP0P_ SCD u_cfg_cdc.transfer[54]
+
+# CORE CAPTURE AND PENDING (clk, cluster spare_line_control_0)
+net u_cfg_cdc.cfg_data[54]
+net u_line_ctrl.pending[54]
+net eco_line_control_0_high
+use spare_line_control_0_inv_0 tie-high A=spare_line_control_0_tie_5 Y=eco_line_control_0_high
+use spare_line_control_0_sdfrbp_0 register as u_cfg_cdc.cfg_data[54]$_DFF_P_ CLK=clknet_leaf_12__00902_ D=u_cfg_cdc.transfer[54] RESET_B=eco_line_control_0_high SCD=u_line_ctrl.cfg[8] SCE=net9718 Q=u_cfg_cdc.cfg_data[54] Q_N=-
+use spare_line_control_0_sdfrbp_1 register as u_line_ctrl.pending[54]$_DFF_P_ CLK=clknet_leaf_10__00900_ D=u_cfg_cdc.cfg_data[54] RESET_B=eco_line_control_0_high SCD=u_cfg_cdc.cfg_data[54] SCE=net9718 Q=u_line_ctrl.pending[54] Q_N=-
+reconnect u_line_ctrl.row_limit[0]$_DFFE_PP0P_ SCD u_line_ctrl.pending[54]
+
+# ACTIVE BIT AND THE FORCE OF THE CONFIDENCE (clk, cluster spare_scheduler_3)
+# The active bit resets with the core. A multiplexer selecting on the bit itself is its OR with the pattern
+# detector's force, which reaches the confidence register's clear term at _25709_.B.
+net u_line_ctrl.cfg[54]
+net eco_confidence_force
+use spare_scheduler_3_sdfrbp_0 register as u_line_ctrl.cfg[54]$_DFF_PP0_ CLK=clknet_leaf_7__00899_ D=u_line_ctrl.pending[54] RESET_B=net10559 SCD=_13809_ SCE=net9730 Q=u_line_ctrl.cfg[54] Q_N=-
+reconnect u_fetch_next.u_sched.col_left[1]$_DFFE_PP0P_ SCD u_line_ctrl.cfg[54]
+use spare_scheduler_3_mux2_0 or A0=u_pattern.fire_delay[4] A1=u_line_ctrl.cfg[54] S=u_line_ctrl.cfg[54] X=eco_confidence_force
+reconnect _25709_ B eco_confidence_force

@@ -1,0 +1,264 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+
+read_db $::env(FLOW_IN)
+set block [ord::get_db_block]
+
+# PATCH FILE
+# The patch names instances and nets as the RTL does. The database keeps brackets inside a name escaped, as the
+# flow's netlist gave them.
+proc stored_name {name} {
+  if {[string first "\\\[" $name] >= 0} {
+    return $name
+  }
+  string map {[ \\[ ] \\]} $name
+}
+
+proc patch_error {line_number message} {
+  error "eco patch: line $line_number: $message"
+}
+
+set spare_masters {}
+foreach {master_name count} $spare_cells {
+  lappend spare_masters $master_name
+}
+
+set declared {}
+set uses {}
+set reconnects {}
+set file [open $::env(ECO_PATCH)]
+set line_number 0
+while {[gets $file line] >= 0} {
+  incr line_number
+  regsub {#.*$} $line "" line
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] == 0} {
+    continue
+  }
+  switch -- [lindex $words 0] {
+    net {
+      if {[llength $words] != 2} {
+        patch_error $line_number "a net line names one net"
+      }
+      lappend declared [stored_name [lindex $words 1]]
+    }
+    use {
+      lappend uses [list $line_number {*}[lrange $words 1 end]]
+    }
+    reconnect {
+      if {[llength $words] != 4} {
+        patch_error $line_number "a reconnect line names an instance, a pin and a net"
+      }
+      lappend reconnects [list $line_number {*}[lrange $words 1 end]]
+    }
+    default {
+      patch_error $line_number "'[lindex $words 0]' is no patch line: only net, use and reconnect lines are allowed,\
+        because a metal-only change moves, adds, removes and resizes no cell"
+    }
+  }
+}
+close $file
+
+proc find_net {line_number name} {
+  global block declared
+  set stored [stored_name $name]
+  set net [$block findNet $stored]
+  if {$net eq "NULL"} {
+    if {$stored ni $declared} {
+      patch_error $line_number "net $name does not exist and is not declared"
+    }
+    set net [odb::dbNet_create $block $stored]
+  }
+  return $net
+}
+
+proc signal_pins {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      lappend pins [$mterm getName]
+    }
+  }
+  return $pins
+}
+
+foreach name $declared {
+  if {[$block findNet $name] ne "NULL"} {
+    error "eco patch: declared net $name already exists"
+  }
+}
+
+# CHECKS
+# Every line is checked before the first connection changes.
+set touched [dict create]
+set used_spares {}
+foreach entry $uses {
+  set line_number [lindex $entry 0]
+  set words [lrange $entry 1 end]
+  lassign $words spare function
+  if {$function eq "" || [string first = $function] >= 0} {
+    patch_error $line_number "a use line gives the spare's function after its name"
+  }
+  set inst [$block findInst [stored_name $spare]]
+  if {$inst eq "NULL"} {
+    patch_error $line_number "no instance $spare"
+  }
+  set master [$inst getMaster]
+  if {![string match "${spare_prefix}_*" [$inst getName]] || [$master getName] ni $spare_masters} {
+    patch_error $line_number "$spare is no spare cell ([$master getName]); only spares may take a function"
+  }
+  if {$spare in $used_spares} {
+    patch_error $line_number "$spare is used twice"
+  }
+  lappend used_spares $spare
+  set pins_at 2
+  if {[lindex $words 2] eq "as"} {
+    set pins_at 4
+  }
+  set listed {}
+  foreach assignment [lrange $words $pins_at end] {
+    if {![regexp {^([A-Za-z0-9_]+)=(\S+)$} $assignment -> pin net_name]} {
+      patch_error $line_number "'$assignment' is not PIN=NET"
+    }
+    if {[$inst findITerm $pin] eq "NULL"} {
+      patch_error $line_number "[$master getName] has no pin $pin"
+    }
+    if {[dict exists $listed $pin]} {
+      patch_error $line_number "pin $pin is listed twice"
+    }
+    dict set listed $pin $net_name
+  }
+  foreach pin [signal_pins $master] {
+    if {![dict exists $listed $pin]} {
+      patch_error $line_number "$spare: pin $pin has no net"
+    }
+  }
+}
+foreach entry $reconnects {
+  lassign $entry line_number inst_name pin net_name
+  set inst [$block findInst [stored_name $inst_name]]
+  if {$inst eq "NULL"} {
+    patch_error $line_number "no instance $inst_name"
+  }
+  if {[string match "${spare_prefix}_*" [$inst getName]]} {
+    patch_error $line_number "$inst_name is a spare: a use line gives all of its pins"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    patch_error $line_number "[[$inst getMaster] getName] has no pin $pin"
+  }
+  if {[$iterm getIoType] ne "INPUT"} {
+    patch_error $line_number "$inst_name/$pin is not an input: only inputs move to another net"
+  }
+}
+
+# CONNECTIONS
+global_route -start_incremental
+
+# Clock, scan-enable and tie nets are dont_touch. It is lifted while their pins change and set again after.
+set held {}
+
+proc touch {net} {
+  global touched held
+  if {$net ne "NULL"} {
+    if {[$net isDoNotTouch]} {
+      lappend held $net
+      $net setDoNotTouch false
+    }
+    dict set touched [$net getName] $net
+  }
+}
+
+foreach entry $uses {
+  set line_number [lindex $entry 0]
+  set words [lrange $entry 1 end]
+  lassign $words spare function
+  set inst [$block findInst [stored_name $spare]]
+  $inst setDoNotTouch false
+  set pins_at 2
+  if {[lindex $words 2] eq "as"} {
+    set new_name [stored_name [lindex $words 3]]
+    if {[$block findInst $new_name] ne "NULL"} {
+      patch_error $line_number "an instance [lindex $words 3] exists already"
+    }
+    $inst rename $new_name
+    set pins_at 4
+  }
+  foreach assignment [lrange $words $pins_at end] {
+    regexp {^([A-Za-z0-9_]+)=(\S+)$} $assignment -> pin net_name
+    set iterm [$inst findITerm $pin]
+    touch [$iterm getNet]
+    if {$net_name ne "-"} {
+      set net [find_net $line_number $net_name]
+      touch $net
+    }
+    $iterm disconnect
+    if {$net_name ne "-"} {
+      $iterm connect $net
+    }
+  }
+  puts "eco patch: [$inst getName] ([[$inst getMaster] getName]) takes $function"
+}
+foreach entry $reconnects {
+  lassign $entry line_number inst_name pin net_name
+  set iterm [[$block findInst [stored_name $inst_name]] findITerm $pin]
+  touch [$iterm getNet]
+  set net [find_net $line_number $net_name]
+  touch $net
+  $iterm disconnect
+  $iterm connect $net
+  puts "eco patch: $inst_name/$pin moves to $net_name"
+}
+
+# Nets that the patch leaves without a driver or a load would be wires to nowhere.
+dict for {name net} $touched {
+  set inputs 0
+  set outputs 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    } else {
+      incr inputs
+    }
+  }
+  incr outputs [llength [$net getBTerms]]
+  if {$outputs == 0 && $inputs > 0} {
+    error "eco patch: net $name has loads and no driver"
+  }
+  if {$outputs > 0 && $inputs == 0 && ![string match "${spare_prefix}_*_tie_*" $name]} {
+    error "eco patch: net $name has a driver and no load"
+  }
+}
+
+# ROUTING
+# Only the touched nets lose their wires. The router then routes them and repairs what they disturb.
+set rerouted {}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend rerouted $name
+}
+set file [open $::env(FLOW_OUT)/eco_patch_nets.txt w]
+puts $file [join [lsort $rerouted] \n]
+close $file
+puts "eco patch: [llength $used_spares] spares used, [llength $reconnects] pins moved, [llength $rerouted] nets rerouted"
+
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
+global_route -end_incremental
+detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+  -output_drc $::env(FLOW_OUT)/eco_patch_drc.rpt
+
+foreach net [lsort -unique $held] {
+  $net setDoNotTouch true
+}
+
+set file [open $::env(FLOW_OUT)/eco_patch_drc.rpt]
+set router_violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+set antenna_violations [check_antennas -report_file $::env(FLOW_OUT)/eco_patch_antenna.rpt]
+puts "eco patch: $router_violations router violations, $antenna_violations antenna violations"
+check_placement -verbose
+
+write_db $::env(FLOW_OUT)/eco_patch.odb
