@@ -68,3 +68,20 @@ $(ECO_BUILD)/final/mci.gds: $(ECO_BUILD)/final/mci.def scripts/write_gds.py
 	  $(addprefix --lef ,$(FINAL_LEF)) $(addprefix --gds ,$(FINAL_GDS)) --out $@
 	@tail -n 1 $(ECO_BUILD)/logs/gds.log
 include tools/eco_equivalence.mk
+
+# SCAN
+# The spare flops join chains in the metal layers, so the chain table is traced again from the ECO's netlist.
+.PHONY: eco-scan-flush test-eco-patch test-scan-chains
+
+$(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/final/mci.def scripts/scan_chains.py
+	python3 scripts/scan_chains.py $(ECO_BUILD)/final/mci.v --compare $(BUILD)/scan_chains.txt > $@.part
+	@mv $@.part $@
+
+eco-scan-flush: $(ECO_BUILD)/scan_chains.txt
+	sh tests/test_scan_flush.sh $(ECO_BUILD)/final/mci.v $(ECO_BUILD)/scan_chains.txt
+
+test-scan-chains: $(BUILD)/final/mci.def
+	sh tests/test_scan_chains.sh $(BUILD)/final/mci.v $(BUILD)/scan_chains.txt build/tests/scan_chains
+
+test-eco-patch: $(ECO_BUILD)/base.txt
+	LAYOUT="$(LAYOUT)" sh tests/test_eco_patch.sh $(BUILD)/final/mci.odb build/tests/eco_patch
