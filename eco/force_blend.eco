@@ -16,23 +16,28 @@ use spare_channel_1_o21ai_0 hold-mux A1=eco_shadow_n A2=_02921_ B1=eco_shadow_wr
 use spare_channel_1_sdfrbp_0 register as u_apb_regs.shadow[54]$_DFFE_PP0P_ CLK=clknet_0__00964_ D=eco_shadow_d RESET_B=net6881 SCD=u_apb_regs.shadow[19]$_DFFE_PP1P__scan SCE=net8994 Q=u_apb_regs.shadow[54] Q_N=eco_shadow_n
 
 # READ-BACK OF BIT 8 (pclk, cluster spare_channel_1)
-# _02683_ is the read setup with paddr[3:2] decoded, _02666_ the rest of the CONFIDENCE address. The product
-# with the shadow bit is ORed into the D input of prdata[8] ahead of its buffer.
+# The cluster lies 240 um from the read decode, so the decode is taken from nets whose drivers hold the slew
+# limit over that distance: net8285 is the inverted read setup, _02664_ and _02667_ the inverted halves of the
+# CONFIDENCE address. The product with the shadow bit is ORed in behind the buffer of prdata[8]'s D input.
+net eco_read_select
 net eco_read_select_n
 net eco_read_bit
 net eco_prdata_d8
-use spare_channel_1_nand2_1 nand A=_02683_ B=_02666_ Y=eco_read_select_n
-use spare_channel_1_nor2_0 nor A=eco_read_select_n B=eco_shadow_n Y=eco_read_bit
-use spare_channel_1_mux2_0 or A0=_02809_ A1=eco_read_bit S=eco_read_bit X=eco_prdata_d8
-reconnect rebuffer14289 A eco_prdata_d8
+use spare_channel_1_nor2_0 nor A=net8285 B=_02664_ Y=eco_read_select
+use spare_channel_1_nand2_1 nand A=eco_read_select B=u_apb_regs.shadow[54] Y=eco_read_select_n
+use spare_channel_1_nor2_1 nor A=eco_read_select_n B=_02667_ Y=eco_read_bit
+use spare_channel_1_mux2_0 or A0=net14282 A1=eco_read_bit S=eco_read_bit X=eco_prdata_d8
+reconnect u_apb_regs.prdata[8]$_SDFF_PP0_ D eco_prdata_d8
 
 # TRANSFER REGISTER (pclk, cluster spare_channel_1)
 # Cleared by no reset, as the rest of the transfer register: a spare inverter on the cluster's tie-low net holds
-# RESET_B high.
+# RESET_B high. The spare buffer drives the 450 um to the core's capture flop.
 net u_cfg_cdc.transfer[54]
+net eco_transfer_to_core
 net eco_channel_1_high
 use spare_channel_1_inv_0 tie-high A=spare_channel_1_tie_5 Y=eco_channel_1_high
 use spare_channel_1_sdfrbp_1 register as u_cfg_cdc.transfer[54]$_DFF_P_ CLK=clknet_leaf_6__00903_ D=u_apb_regs.shadow[54] RESET_B=eco_channel_1_high SCD=u_apb_regs.shadow[54] SCE=net8994 Q=u_cfg_cdc.transfer[54] Q_N=-
+use spare_channel_1_buf_0 buffer A=u_cfg_cdc.transfer[54] X=eco_transfer_to_core
 reconnect u_apb_regs.shadow[38]$_DFFE_PP0P_ SCD u_cfg_cdc.transfer[54]
 
 # CORE CAPTURE AND PENDING (clk, cluster spare_line_control_0)
@@ -40,7 +45,7 @@ net u_cfg_cdc.cfg_data[54]
 net u_line_ctrl.pending[54]
 net eco_line_control_0_high
 use spare_line_control_0_inv_0 tie-high A=spare_line_control_0_tie_5 Y=eco_line_control_0_high
-use spare_line_control_0_sdfrbp_0 register as u_cfg_cdc.cfg_data[54]$_DFF_P_ CLK=clknet_leaf_12__00902_ D=u_cfg_cdc.transfer[54] RESET_B=eco_line_control_0_high SCD=u_line_ctrl.cfg[8] SCE=net9718 Q=u_cfg_cdc.cfg_data[54] Q_N=-
+use spare_line_control_0_sdfrbp_0 register as u_cfg_cdc.cfg_data[54]$_DFF_P_ CLK=clknet_leaf_12__00902_ D=eco_transfer_to_core RESET_B=eco_line_control_0_high SCD=u_line_ctrl.cfg[8] SCE=net9718 Q=u_cfg_cdc.cfg_data[54] Q_N=-
 use spare_line_control_0_sdfrbp_1 register as u_line_ctrl.pending[54]$_DFF_P_ CLK=clknet_leaf_10__00900_ D=u_cfg_cdc.cfg_data[54] RESET_B=eco_line_control_0_high SCD=u_cfg_cdc.cfg_data[54] SCE=net9718 Q=u_line_ctrl.pending[54] Q_N=-
 reconnect u_line_ctrl.row_limit[0]$_DFFE_PP0P_ SCD u_line_ctrl.pending[54]
 
