@@ -52,7 +52,7 @@ $(ECO_BUILD)/base.txt: $(BUILD)/final/mci.def
 eco-layout: $(ECO_BUILD)/final/mci.gds
 
 $(ECO_BUILD)/eco_patch.stamp: $(ECO_BUILD)/base.txt FORCE
-	@$(STAMP) $@ $(ECO_BUILD)/base.txt $(ECO_PATCH) flow/eco_patch.tcl $(LAYOUT_COMMON)
+	@$(STAMP) $@ $(ECO_BUILD)/base.txt $(ECO_PATCH) flow/eco_patch.tcl scripts/routed_parasitics.tcl $(LAYOUT_COMMON)
 
 $(ECO_BUILD)/eco_patch.odb: $(ECO_BUILD)/eco_patch.stamp
 	@FLOW_IN=$(BUILD)/final/mci.odb ECO_PATCH=$(ECO_PATCH) FLOW_OUT=$(ECO_BUILD) \
@@ -85,3 +85,52 @@ test-scan-chains: $(BUILD)/final/mci.def
 
 test-eco-patch: $(ECO_BUILD)/base.txt
 	LAYOUT="$(LAYOUT)" sh tests/test_eco_patch.sh $(BUILD)/final/mci.odb build/tests/eco_patch
+
+# ECO NETS
+# Length, slew and load of every net of the patch, clock arrival at the clock nets' sinks against release 1.2
+# (the flow's own extraction of both layouts), and the worst paths through the used spares, for each mode at
+# each corner on the parasitics that sign-off extracted from the ECO layout. The clock arrivals of both layouts
+# come from the flow's own extraction, so that one engine gives the difference.
+ECO_SIGNOFF_OUT ?= build/signoff-eco
+ECO_NETS_OUT = $(ECO_BUILD)/nets
+ECO_NETS_RUNS = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(ECO_NETS_OUT)/$(mode)_$(corner).tsv))
+eco_nets_corner = $(word 2,$(subst _, ,$(notdir $(basename $(1)))))
+eco_nets_mode = $(word 1,$(subst _, ,$(notdir $(basename $(1)))))
+ECO_NETS_SPEF_slow = slow_1p08V_125C
+ECO_NETS_SPEF_typ = typ_1p20V_25C
+ECO_NETS_SPEF_fast = fast_1p32V_m40C
+
+.PHONY: eco-nets
+
+eco-nets: $(ECO_NETS_OUT)/nets.tsv
+
+$(ECO_NETS_OUT)/nets.txt: $(ECO_PATCH) scripts/eco_nets.py
+	python3 scripts/eco_nets.py list --patch $(ECO_PATCH) --out $(ECO_NETS_OUT)
+
+$(ECO_NETS_RUNS): $(ECO_NETS_OUT)/nets.txt $(ECO_BUILD)/final/mci.def scripts/eco_nets.tcl
+	@ECO_NETS_CORNER=$(call eco_nets_corner,$@) ECO_NETS_DEF=$(ECO_BUILD)/final/mci.def \
+	  ECO_NETS_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/$(ECO_NETS_SPEF_$(call eco_nets_corner,$@)).spef \
+	  ECO_NETS_SDC=constraints/mci_$(call eco_nets_mode,$@).sdc ECO_NETS_LIST=$(ECO_NETS_OUT)/nets.txt \
+	  ECO_NETS_SPARES=$(ECO_NETS_OUT)/spares.txt ECO_NETS_SIGNOFF=$(ECO_SIGNOFF_OUT) ECO_NETS_OUT=$@.part \
+	  openroad -exit -no_init scripts/eco_nets.tcl > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; exit 1; }
+	@mv $@.part $@
+
+$(ECO_NETS_OUT)/before_func_slow.tsv: $(ECO_NETS_OUT)/nets.txt $(BUILD)/final/mci.def scripts/eco_nets.tcl
+	@ECO_NETS_CORNER=slow ECO_NETS_DEF=$(BUILD)/final/mci.def ECO_NETS_SPEF=$(BUILD)/eco.spef \
+	  ECO_NETS_SDC=$(FUNC_SDC) ECO_NETS_LIST=$(ECO_NETS_OUT)/nets_before.txt ECO_NETS_SPARES=$(ECO_NETS_OUT)/spares_before.txt \
+	  ECO_NETS_OUT=$@.part openroad -exit -no_init scripts/eco_nets.tcl > $(basename $@).log 2>&1 || \
+	  { tail -n 5 $(basename $@).log; exit 1; }
+	@mv $@.part $@
+
+$(ECO_NETS_OUT)/after_func_slow.tsv: $(ECO_NETS_OUT)/nets.txt $(ECO_BUILD)/final/mci.def scripts/eco_nets.tcl
+	@ECO_NETS_CORNER=slow ECO_NETS_DEF=$(ECO_BUILD)/final/mci.def ECO_NETS_SPEF=$(ECO_BUILD)/eco.spef \
+	  ECO_NETS_SDC=$(FUNC_SDC) ECO_NETS_LIST=$(ECO_NETS_OUT)/nets.txt ECO_NETS_SPARES=$(ECO_NETS_OUT)/spares_before.txt \
+	  ECO_NETS_OUT=$@.part openroad -exit -no_init scripts/eco_nets.tcl > $(basename $@).log 2>&1 || \
+	  { tail -n 5 $(basename $@).log; exit 1; }
+	@mv $@.part $@
+
+$(ECO_NETS_OUT)/nets.tsv: $(ECO_NETS_RUNS) $(ECO_NETS_OUT)/before_func_slow.tsv $(ECO_NETS_OUT)/after_func_slow.tsv
+	python3 scripts/eco_nets.py report --patch $(ECO_PATCH) --out $(ECO_NETS_OUT) --def $(ECO_BUILD)/final/mci.def \
+	  > $@.part || { cat $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@

@@ -262,3 +262,8 @@ puts "eco patch: $router_violations router violations, $antenna_violations anten
 check_placement -verbose
 
 write_db $::env(FLOW_OUT)/eco_patch.odb
+
+# Extraction drops the router's patches, so it follows the writing of the database. The own clock and reset
+# checks read these parasitics, as they read the flow's for release 1.2.
+source scripts/routed_parasitics.tcl
+extract_routed $::env(FLOW_OUT)/eco.spef
