@@ -134,3 +134,23 @@ $(ECO_NETS_OUT)/nets.tsv: $(ECO_NETS_RUNS) $(ECO_NETS_OUT)/before_func_slow.tsv 
 	  > $@.part || { cat $@.part; exit 1; }
 	@mv $@.part $@
 	@cat $@
+
+# ECO RELEASE
+# The own checks and hand-off steps of a release run on the ECO layout as on the flow's: a second make reads
+# the ECO's build folder as its own, with the ECO's final layout taken as it stands.
+ECO_POST_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD)/unused -o $(ECO_BUILD)/final/mci.def \
+  -o $(ECO_BUILD)/final/mci.gds
+
+.PHONY: eco-all eco-reset-x eco-own-checks eco-post
+
+eco-all: eco-sources eco-synth eco-layout
+
+eco-reset-x: $(ECO_SRC)/design.json
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/reset_x.sh $(ECO_SRC)/rtl $(ECO_BUILD)/reset_x
+
+eco-own-checks: eco-nets eco-scan-flush eco-reset-x
+	$(ECO_POST_MAKE) clock-report clock-ports signoff-clock-drop reset-timing read-registers
+
+eco-post: eco-own-checks
+	$(MAKE) mutant-list
+	$(ECO_POST_MAKE) slew-report power-ratio-final path-groups handoff-figures views test-compare-views
