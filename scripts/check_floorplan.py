@@ -4,11 +4,14 @@ import re
 import sys
 from fractions import Fraction
 
+from eco_patch import PatchError, read_patch
+
 ROW_FRAMES = ("u_fetch_prev", "u_fetch_next")
 VECTOR_FRAME = "u_vec_store"
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 SUPPLY_LAYER = "TopMetal2"
 BUFFERS = ("sg13g2_buf_",)
+HOLD_CELLS = ("sg13g2_dlygate",)
 NORTH_TAPS = (Fraction(1, 6), Fraction(1, 2), Fraction(5, 6))
 SOUTH_TAPS = (Fraction(1, 4), Fraction(3, 4))
 
@@ -207,8 +210,9 @@ def unescape(name):
 
 # CHECKS
 class Checker:
-    def __init__(self, settings, layout, start, macros):
+    def __init__(self, settings, layout, start, macros, patch=None):
         self.settings = settings
+        self.patch = patch
         self.layout = layout
         self.start = start
         self.macros = macros
@@ -464,6 +468,21 @@ class Checker:
         gate = self.settings["clock_gate_cell"]
         spare = self.settings["spare_prefix"] + "_"
         spares = {n for n, c in components.items() if c["master"] == scan_flop and unescape(n).startswith(spare)}
+        # Spare flops that the patch puts to use are scan flops like any other, under either name.
+        used = set()
+        if self.patch is not None:
+            names = {}
+            for old_name, use in self.patch["uses"].items():
+                names[old_name] = old_name
+                if use["new_name"] is not None:
+                    names[use["new_name"]] = old_name
+            used = {n for n, c in components.items() if c["master"] == scan_flop and unescape(n) in names}
+            found = {names[unescape(n)] for n in used}
+            wrong = [n for n in self.patch["uses"] if not n.startswith(spare)]
+            lost = [n for n, u in self.patch["uses"].items() if u["function"] == "register" and n not in found]
+            self.expect(not wrong and not lost, f"the patch uses spares alone and each used spare flop is in the layout"
+                        + (f" ({wrong[0]} is no spare)" if wrong else f" ({lost[0]} is not)" if lost else ""))
+            spares -= used
         flops = {n for n, c in components.items() if c["master"] == scan_flop} - spares
         others = [n for n, c in components.items() if re.match(r"sg13g2_(s?dfr|dl[lh]|sdfbb)", c["master"])
                   and c["master"] != scan_flop]
@@ -536,6 +555,10 @@ class Checker:
                         stops.append((instance, pin))
                     elif master.startswith(BUFFERS) and pin == "A":
                         pending.append((net_of.get((instance, "X")), inverted))
+                    # The router's hold repair put delay cells into some shift paths of the final layout. They
+                    # count as buffers only with a patch, so the check of the placed layout stays as released.
+                    elif self.patch is not None and master.startswith(HOLD_CELLS) and pin == "A":
+                        pending.append((net_of.get((instance, "X")), inverted))
                     elif master.startswith("sg13g2_inv_") and pin == "A":
                         pending.append((net_of.get((instance, "Y")), 1 - inverted))
             return stops
@@ -584,6 +607,10 @@ class Checker:
         missing = flops - stitched
         self.expect(not missing, f"every scan flop is on a chain ({len(missing)} are not"
                     + (f", such as {unescape(sorted(missing)[0])})" if missing else ")"))
+        if self.patch is not None:
+            loose = sorted(used - stitched)
+            self.expect(not loose, f"{len(used)} used spare flops are on a chain"
+                        + (f" ({unescape(loose[0])} is not)" if loose else ""))
 
         # Spare flops keep every input on a tie cell: the clock never toggles, reset holds Q low, and shift
         # never selects them.
@@ -603,6 +630,7 @@ def main():
     parser.add_argument("placed", help="placed DEF")
     parser.add_argument("--start", required=True, help="DEF right after the scan swap, for the starting utilization")
     parser.add_argument("--settings", required=True, help="the flow's settings")
+    parser.add_argument("--patch", help="ECO patch file, whose used spare flops belong on the scan chains")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -612,7 +640,8 @@ def main():
         os.path.join(kit, "sg13g2_sram", "lef", settings["row_macro"] + ".lef"),
         os.path.join(kit, "sg13g2_sram", "lef", settings["vector_macro"] + ".lef"),
     ])
-    checker = Checker(settings, read_def(args.placed), read_def(args.start), macros)
+    patch = read_patch(args.patch) if args.patch else None
+    checker = Checker(settings, read_def(args.placed), read_def(args.start), macros, patch)
     steps = {
         "outline": checker.check_outline,
         "utilization": checker.check_utilization,
@@ -638,6 +667,6 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except (OSError, KeyError, CheckError, ValueError) as error:
+    except (OSError, KeyError, CheckError, ValueError, PatchError) as error:
         print(f"check_floorplan: cannot check: {error!r}", file=sys.stderr)
         sys.exit(2)

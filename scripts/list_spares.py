@@ -7,6 +7,7 @@ from collections import Counter, defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import CheckError, def_statements, read_lef, read_settings  # noqa: E402
+from eco_patch import PatchError, plain, read_patch  # noqa: E402
 
 REGIONS = ("uniform", "channel", "scheduler", "line_control")
 FRAMES = ("u_fetch_next", "u_fetch_prev")
@@ -30,6 +31,7 @@ def read_components(path):
             "status": place.group(1) if place else "UNPLACED",
             "x": int(place.group(2)) if place else None,
             "y": int(place.group(3)) if place else None,
+            "orientation": place.group(4) if place else None,
         }
     return components
 
@@ -88,7 +90,10 @@ def main():
     parser.add_argument("layout", help="final DEF")
     parser.add_argument("--settings", required=True, help="the flow's settings")
     parser.add_argument("--placed", help="DEF after detailed placement, whose spare locations must be kept")
+    parser.add_argument("--patch", help="ECO patch file, whose use lines name the used spares")
     args = parser.parse_args()
+    if args.patch and not args.placed:
+        raise CheckError("--patch needs --placed, the DEF that holds the spares' places")
 
     settings = read_settings(args.settings)
     prefix = settings["spare_prefix"]
@@ -119,6 +124,56 @@ def main():
             ties[name] = component
         else:
             spares[name] = component
+
+    # USED SPARES
+    # A used flop carries the register name that synthesis of the patched RTL gives it, and is filed here
+    # under its spare name. Every name the patch gives is checked before any connection.
+    uses = {}
+    final_name = {}
+    if args.patch:
+        patch = read_patch(args.patch)
+        uses = patch["uses"]
+        for spare, use in uses.items():
+            where = f"{args.patch}:{use['line']}"
+            if spare not in wanted:
+                failures.append(f"{where}: {spare} is no spare of the plan's count")
+                continue
+            flop = wanted[spare] == settings["scan_flop_cell"]
+            if flop != (use["function"] == "register"):
+                failures.append(f"{where}: {spare} ({wanted[spare]}) cannot take the function {use['function']}")
+            if flop != (use["new_name"] is not None):
+                failures.append(f"{where}: {spare} " + ("is a flop and needs the register name after 'as'" if flop
+                                                        else "is no flop and keeps its name"))
+            signal_pins = {p for p, s in lef.get(wanted[spare], {}).get("pins", {}).items()
+                           if s["use"] not in ("POWER", "GROUND")}
+            if set(use["pins"]) != signal_pins:
+                failures.append(f"{where}: {spare} lists pins {sorted(use['pins'])}, its cell has {sorted(signal_pins)}")
+            for pin, net in use["pins"].items():
+                if net is None and lef[wanted[spare]]["pins"].get(pin, {}).get("direction") != "OUTPUT":
+                    failures.append(f"{where}: {spare}/{pin} is an input and cannot be left open")
+            if use["new_name"] is not None:
+                if spare in components:
+                    failures.append(f"{spare} is still in the layout under its spare name, not as {use['new_name']}")
+                elif use["new_name"] not in components:
+                    failures.append(f"{spare} is in the layout neither under its spare name nor as {use['new_name']}")
+                else:
+                    spares[spare] = components[use["new_name"]]
+                    final_name[spare] = use["new_name"]
+        for reconnect in patch["reconnects"]:
+            where = f"{args.patch}:{reconnect['line']}"
+            instance = reconnect["instance"]
+            if instance in wanted or instance in final_name.values():
+                failures.append(f"{where}: {instance} is a spare, whose pins its use line gives")
+            elif instance not in components:
+                failures.append(f"{where}: {instance} is not in the layout")
+            elif plain(net_of.get((instance, reconnect["pin"]), "")) != reconnect["net"]:
+                failures.append(f"{where}: {instance}/{reconnect['pin']} is on "
+                                f"{net_of.get((instance, reconnect['pin']))}, not on {reconnect['net']}")
+        known_nets = {plain(net) for net in members}
+        for net, line in patch["nets"].items():
+            if net not in known_nets:
+                failures.append(f"{args.patch}:{line}: the new net {net} is not in the layout")
+    spare_of = {name: spare for spare, name in final_name.items()}
 
     missing = sorted(set(wanted) - set(spares))
     extra = sorted(set(spares) - set(wanted))
@@ -151,6 +206,8 @@ def main():
             if name.startswith(unit + ".") and component["x"] is not None:
                 unit_cells[region].append((component["x"], component["y"]))
     reach = float(settings["spare_unit_reach"]) * dbu
+    if args.patch:
+        placed_net_of, placed_members = read_nets(args.placed)
 
     lines = [f"{'name':40s} {'type':8s} {'region':12s} {'x_um':>9s} {'y_um':>9s} status"]
     for name in sorted(spares, key=lambda n: (REGIONS.index(name_pattern.fullmatch(n).group(1)),
@@ -159,9 +216,14 @@ def main():
         region, cluster = name_pattern.fullmatch(name).group(1, 2)
         master = component["master"]
         x, y = component["x"], component["y"]
+        use = uses.get(name) if name in wanted else None
+        instance = final_name.get(name, name)
+        status = component["status"]
+        if use is not None:
+            status += f" used as {use['function']}" + (f" {instance}" if instance != name else "")
         lines.append(f"{name:40s} {type_of(master):8s} {region:12s} "
                      f"{x / dbu if x is not None else float('nan'):9.2f} {y / dbu if y is not None else float('nan'):9.2f} "
-                     f"{component['status']}")
+                     f"{status}")
         if component["status"] != "FIXED":
             failures.append(f"{name} is {component['status']}, not FIXED")
         if placed is not None:
@@ -170,6 +232,9 @@ def main():
                 failures.append(f"{name} is not in {args.placed}")
             elif (before["x"], before["y"]) != (x, y):
                 failures.append(f"{name} moved from ({before['x'] / dbu}, {before['y'] / dbu}) after detailed placement")
+            elif args.patch and before["orientation"] != component["orientation"]:
+                failures.append(f"{instance} is turned from {before['orientation']} to {component['orientation']} "
+                                f"after detailed placement")
         if region == "channel" and y is not None and not any(low <= y < high for low, high in channels):
             failures.append(f"{name} at y = {y / dbu} um lies in no channel")
         if region in unit_cells and x is not None:
@@ -184,6 +249,24 @@ def main():
             failures.append(f"{name}: no LEF pins for {master}")
             continue
         cluster_prefix = f"{prefix}_{region}_{cluster}_"
+        if use is not None:
+            for pin, shape in pins.items():
+                if shape["use"] in ("POWER", "GROUND") or pin not in use["pins"]:
+                    continue
+                net = net_of.get((instance, pin))
+                if use["pins"][pin] is None:
+                    others = [m for m in members.get(net, []) if m != (instance, pin)]
+                    if others:
+                        failures.append(f"{instance}/{pin} drives {others[0][0]}/{others[0][1]}, "
+                                        f"though {args.patch} leaves it open")
+                    continue
+                if net is None or plain(net) != use["pins"][pin]:
+                    failures.append(f"{instance}/{pin} is on {net}, not on {use['pins'][pin]} as {args.patch} says")
+                    continue
+                drivers = [(i, p) for i, p in members[net] if i in ties and p == "L_LO"]
+                if drivers and (len(drivers) != 1 or not drivers[0][0].startswith(cluster_prefix)):
+                    failures.append(f"{instance}/{pin} is on {net}, which a tie of another cluster drives")
+            continue
         for pin, shape in pins.items():
             if shape["use"] in ("POWER", "GROUND"):
                 continue
@@ -206,14 +289,47 @@ def main():
         net = net_of.get((name, "L_LO"))
         loads = [m for m in members.get(net, []) if m != (name, "L_LO")]
         if not loads:
-            failures.append(f"{name} drives nothing")
+            # A tie whose every load is now in use stays in the base layers with nothing to drive.
+            if args.patch:
+                placed_net = placed_net_of.get((name, "L_LO"))
+                before = [i for i, p in placed_members.get(placed_net, []) if (i, p) != (name, "L_LO")]
+                if not before or not all(i in uses for i in before):
+                    failures.append(f"{name} drives nothing, though some of its loads are not in use")
+            else:
+                failures.append(f"{name} drives nothing")
         cluster_prefix = name.rsplit("_", 2)[0] + "_"
         for instance, pin in loads:
-            if instance not in spares or not instance.startswith(cluster_prefix):
+            spare = spare_of.get(instance, instance)
+            if spare not in spares or not spare.startswith(cluster_prefix):
                 failures.append(f"{name} drives {instance}/{pin}, which is no spare of its cluster")
 
     by_type = Counter(type_of(c["master"]) for c in spares.values())
     by_region = Counter(name_pattern.fullmatch(n).group(1) for n in spares)
+    if args.patch:
+        used = [n for n in spares if n in uses and n in wanted]
+        used_by_type = Counter(type_of(spares[n]["master"]) for n in used)
+        used_by_region = Counter(name_pattern.fullmatch(n).group(1) for n in used)
+        lines.append("")
+        lines.append("type      cells  used  left")
+        for kind, count in sorted(by_type.items()):
+            lines.append(f"{kind:9s} {count:5d} {used_by_type[kind]:5d} {count - used_by_type[kind]:5d}")
+        lines.append("")
+        lines.append("region        clusters  cells  used  left")
+        for region in REGIONS:
+            lines.append(f"{region:13s} {clusters[region]:8d} {by_region[region]:6d} {used_by_region[region]:5d} "
+                         f"{by_region[region] - used_by_region[region]:5d}")
+        lines.append(f"{'all':13s} {sum(clusters.values()):8d} {len(spares):6d} {len(used):5d} "
+                     f"{len(spares) - len(used):5d}   ties {len(ties)}")
+        print("\n".join(lines))
+        for failure in failures:
+            print(f"FAIL  {failure}")
+        if failures:
+            print(f"spares: {len(failures)} problems, {len(spares)} of {len(wanted)} spares found, "
+                  f"{len(uses)} used by {args.patch}, in {args.layout}")
+            sys.exit(1)
+        print(f"spares: {len(used)} spares used as {args.patch} says, the other {len(spares) - len(used)} "
+              f"and {len(ties)} ties in place, tied and open in {args.layout}")
+        return
     lines.append("")
     lines.append("type      cells")
     for kind, count in sorted(by_type.items()):
@@ -235,6 +351,6 @@ def main():
 if __name__ == "__main__":
     try:
         main()
-    except (OSError, KeyError, ValueError, CheckError) as error:
+    except (OSError, KeyError, ValueError, CheckError, PatchError) as error:
         print(f"spares: cannot check: {error!r}", file=sys.stderr)
         sys.exit(2)
