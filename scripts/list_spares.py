@@ -147,7 +147,8 @@ def main():
             signal_pins = {p for p, s in lef.get(wanted[spare], {}).get("pins", {}).items()
                            if s["use"] not in ("POWER", "GROUND")}
             if set(use["pins"]) != signal_pins:
-                failures.append(f"{where}: {spare} lists pins {sorted(use['pins'])}, its cell has {sorted(signal_pins)}")
+                failures.append(f"{where}: {spare} lists pins {sorted(use['pins'])}, "
+                                f"its cell has {sorted(signal_pins)}")
             for pin, net in use["pins"].items():
                 if net is None and lef[wanted[spare]]["pins"].get(pin, {}).get("direction") != "OUTPUT":
                     failures.append(f"{where}: {spare}/{pin} is an input and cannot be left open")
