@@ -3,6 +3,7 @@ import multiprocessing
 import os
 import sys
 import time
+from collections import Counter
 import xml.etree.ElementTree as ElementTree
 from concurrent.futures import ProcessPoolExecutor
 
@@ -109,6 +110,19 @@ def xor_layer(key):
     return key, difference.area() * dbu ** 2, tuple(v * dbu for v in (box.left, box.bottom, box.right, box.top))
 
 
+# LABELS
+# The XOR sees no text. Labels are compared cell by cell, with cells matched by name, so a changed label is
+# found, while a label that moves only with its cell is left to the XOR of the cell's shapes.
+def labels_of(layout):
+    labels = Counter()
+    for cell in layout.each_cell():
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            for shape in cell.shapes(index).each(db.Shapes.STexts):
+                labels[(info.layer, info.datatype, cell.name, shape.text_string, str(shape.text_trans))] += 1
+    return labels
+
+
 def compare(base_path, eco_path, names, processes):
     base_layout, _ = read_gds(base_path)
     eco_layout, _ = read_gds(eco_path)
@@ -121,6 +135,11 @@ def compare(base_path, eco_path, names, processes):
         layout, layers = (base_layout, base_layers) if key in base_layers else (eco_layout, eco_layers)
         shapes[key] = sum(cell.shapes(layers[key]).size() for cell in layout.each_cell())
     order = sorted(shapes, key=lambda k: (k[1] != 0, -shapes[k]))
+    base_labels = labels_of(base_layout)
+    eco_labels = labels_of(eco_layout)
+    changed_labels = Counter()
+    for label, count in ((base_labels - eco_labels) + (eco_labels - base_labels)).items():
+        changed_labels[label[:2]] += count
 
     # A worker that dies breaks the pool and ends the comparison with an error, where a plain pool would wait.
     with ProcessPoolExecutor(processes, multiprocessing.get_context("fork"), open_files, (base_path, eco_path)) as pool:
@@ -138,6 +157,7 @@ def compare(base_path, eco_path, names, processes):
             "in": ("" if key in base_layers else "eco only") if key in eco_layers else "base only",
             "area": area,
             "box": box,
+            "labels": changed_labels[key],
         })
     return rows
 
@@ -161,25 +181,30 @@ def main():
     rows = compare(args.base, args.eco, names, args.threads)
     seconds = time.monotonic() - start
 
-    lines = [f"{'layer':12s} {'purpose':9s} {'gds':>7s} {'class':7s} {'xor_um2':>14s}  where"]
+    lines = [f"{'layer':12s} {'purpose':9s} {'gds':>7s} {'class':7s} {'xor_um2':>14s} {'labels':>6s}  where"]
     for row in rows:
         where = row["in"]
         if row["box"] is not None:
             where = (where + " " if where else "") + "({:.2f}, {:.2f}) to ({:.2f}, {:.2f})".format(*row["box"])
         lines.append(f"{row['layer']:12s} {row['purpose']:9s} {row['gds']:>7s} {row['class']:7s} "
-                     f"{row['area']:14.4f}  {where}".rstrip())
+                     f"{row['area']:14.4f} {row['labels']:6d}  {where}".rstrip())
 
+    # A label alone orders no mask, but one changed on a base layer means a base cell changed.
     differing = [r for r in rows if r["box"] is not None or r["in"]]
     unknown = [r for r in rows if r["class"] == "unknown"]
-    fixed = [r for r in differing if r["class"] in ("base", "other")]
+    fixed = [r for r in rows if r["class"] in ("base", "other") and (r in differing or r["labels"])]
     masks = [name for name in METAL_LAYERS if any(r["layer"] == name and r["class"] == "metal" for r in differing)]
     lines.append(f"masks: {len(rows)} layers compared in {seconds:.0f} s, {args.base} against {args.eco}")
     for row in unknown:
         lines.append(f"FAIL  layer {row['gds']} is not in {args.layers}")
     for row in fixed:
         lines.append(f"FAIL  {row['class']} layer {row['layer']} {row['purpose']} {row['gds']} differs "
-                     f"by {row['area']:.4f} um2")
+                     f"by {row['area']:.4f} um2 and {row['labels']} labels")
     lines.append("masks: metal and via layers that differ: " + (", ".join(masks) if masks else "none"))
+    relabeled = [name for name in METAL_LAYERS if name not in masks
+                 and any(r["layer"] == name and r["class"] == "metal" and r["labels"] for r in rows)]
+    if relabeled:
+        lines.append("masks: metal and via layers whose labels alone differ: " + ", ".join(relabeled))
     if unknown or fixed:
         lines.append(f"masks: {len(fixed)} base or other layers differ, {len(unknown)} layers unknown")
     else:

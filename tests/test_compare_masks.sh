@@ -1,6 +1,6 @@
 #!/bin/sh
 # The mask comparison must pass on a layout against itself and on an added Metal2 shape, and fail on a moved cell,
-# on a file it cannot read and on a layer outside the kit's list.
+# a changed label on a base layer, a file it cannot read and a layer outside the kit's list.
 set -u
 gds=${1:-build/flow/final/mci.gds}
 out=${2:-build/tests/masks}
@@ -29,7 +29,8 @@ compare() {
 }
 
 # SCRATCH COPIES
-# One cell moved by a site, a Metal2 rectangle added, and small layouts with a layer the kit lacks.
+# One cell moved by a site, a Metal2 rectangle added, and small layouts with changed labels or a layer the kit
+# lacks.
 cat > "$out/copies.py" <<'END'
 import sys
 
@@ -51,10 +52,13 @@ top = layout.top_cell()
 top.shapes(layout.layer(10, 0)).insert(db.Box(100000, 100000, 102000, 100200))
 layout.write(f"{out}/metal2.gds")
 
-for name, extra in (("small", None), ("unknown_layer", (255, 0)), ("unknown_datatype", (10, 7))):
+for name, extra, label in (("small", None, "VDD"), ("unknown_layer", (255, 0), "VDD"),
+                           ("unknown_datatype", (10, 7), "VDD"), ("relabeled", None, "VSS")):
     layout = db.Layout()
     top = layout.create_cell("small")
     top.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1000, 1000))
+    top.shapes(layout.layer(63, 0)).insert(db.Text(label, db.Trans(db.Vector(100, 100))))
+    top.shapes(layout.layer(8, 25)).insert(db.Text(label, db.Trans(db.Vector(100, 100))))
     if extra:
         top.shapes(layout.layer(*extra)).insert(db.Box(0, 0, 500, 500))
     layout.write(f"{out}/{name}.gds")
@@ -84,6 +88,11 @@ expect text 2 $? "masks: cannot compare: $out/text.gds is no GDS file"
 
 compare missing "$out/small.gds" "$out/missing.gds"
 expect missing 2 $? "masks: cannot compare: cannot read $out/missing.gds"
+
+compare relabeled "$out/small.gds" "$out/relabeled.gds"
+status=$?
+expect relabeled 1 $status "FAIL  base layer TEXT drawing 63/0 differs by 0.0000 um2 and 2 labels"
+expect relabeled 1 $status "masks: metal and via layers whose labels alone differ: Metal1"
 
 compare unknown_layer "$out/small.gds" "$out/unknown_layer.gds"
 expect unknown_layer 1 $? "FAIL  layer 255/0 is not in"
