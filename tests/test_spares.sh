@@ -153,6 +153,14 @@ sed 's/ Q_N=-//' "$patch" > "$out/pin_missing.eco"
 list_patch patch_pin_missing "$out/pin_missing.eco" "$out/eco.def"
 expect patch_pin_missing 1 $? "spare_line_control_0_sdfrbp_0 lists pins ['CLK', 'D', 'Q', 'RESET_B', 'SCD', 'SCE']"
 
+sed 's/^use spare_line_control_0_nor2_0 nor /use spare_line_control_0_nor2_0 nor as eco_nor /' "$patch" > "$out/renamed.eco"
+list_patch patch_renamed "$out/renamed.eco" "$out/eco.def"
+expect patch_renamed 1 $? "spare_line_control_0_nor2_0 is no flop and keeps its name"
+
+sed 's/ ( spare_line_control_0_sdfrbp_1 [A-Z_]* )//g' "$out/eco.def" > "$out/idle_tie.def"
+list_patch patch_idle_tie "$patch" "$out/idle_tie.def"
+expect patch_idle_tie 1 $? "spare_line_control_0_tielo_4 drives nothing, though some of its loads are not in use"
+
 sed 's/^net eco_force_blend_n$/net eco_force_blend_n extra/' "$patch" > "$out/unparsed.eco"
 list_patch patch_unparsed "$out/unparsed.eco" "$out/eco.def"
 expect patch_unparsed 2 $? "unparsed line: net eco_force_blend_n extra"
