@@ -179,7 +179,8 @@ $(BUILD)/cts/timing_%.txt: $(BUILD)/cts/timing_%.stamp
 check-floorplan: $(BUILD)/check_floorplan.txt
 
 $(BUILD)/check_floorplan.stamp: $(BUILD)/detail_place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/detail_place.def $(BUILD)/scan_swap.def scripts/check_floorplan.py flow/settings.tcl
+	@$(STAMP) $@ $(BUILD)/detail_place.def $(BUILD)/scan_swap.def scripts/check_floorplan.py scripts/eco_patch.py \
+	  flow/settings.tcl
 
 $(BUILD)/check_floorplan.txt: $(BUILD)/check_floorplan.stamp
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --start $(BUILD)/scan_swap.def \
@@ -352,7 +353,7 @@ read-registers: $(BUILD)/final/mci.gds
 spares: $(BUILD)/spares.txt
 
 $(BUILD)/spares.txt: $(BUILD)/final/mci.def $(BUILD)/detail_place.def scripts/list_spares.py scripts/check_floorplan.py \
-  flow/settings.tcl
+  scripts/eco_patch.py flow/settings.tcl
 	python3 scripts/list_spares.py --settings flow/settings.tcl --placed $(BUILD)/detail_place.def $< > $@.part \
 	  || (grep -E '^FAIL|^spares' $@.part | head -n 20; exit 1)
 	@mv $@.part $@
@@ -368,4 +369,5 @@ include views.mk
 include paths.mk
 include slew.mk
 include handoff.mk
+include masks.mk
 include eco.mk

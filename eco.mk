@@ -135,6 +135,28 @@ $(ECO_NETS_OUT)/nets.tsv: $(ECO_NETS_RUNS) $(ECO_NETS_OUT)/before_func_slow.tsv 
 	@mv $@.part $@
 	@cat $@
 
+# SPARES AND SCAN RULES
+# The used spares come from the patch file, and every other spare is held as in release 1.2.
+.PHONY: eco-spares eco-floorplan
+
+eco-spares: $(ECO_BUILD)/spares.txt
+
+$(ECO_BUILD)/spares.txt: $(ECO_BUILD)/final/mci.def $(BUILD)/detail_place.def $(ECO_PATCH) scripts/list_spares.py \
+  scripts/check_floorplan.py scripts/eco_patch.py flow/settings.tcl
+	python3 scripts/list_spares.py --settings flow/settings.tcl --placed $(BUILD)/detail_place.def --patch $(ECO_PATCH) \
+	  $< > $@.part || (grep -E '^FAIL|^spares' $@.part | head -n 20; exit 1)
+	@mv $@.part $@
+	@sed -n '/^type /,$$p' $@
+
+eco-floorplan: $(ECO_BUILD)/check_floorplan.txt
+
+$(ECO_BUILD)/check_floorplan.txt: $(ECO_BUILD)/final/mci.def $(BUILD)/scan_swap.def $(ECO_PATCH) \
+  scripts/check_floorplan.py scripts/eco_patch.py flow/settings.tcl
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --start $(BUILD)/scan_swap.def --patch $(ECO_PATCH) \
+	  $< > $@.part || (cat $@.part; exit 1)
+	@mv $@.part $@
+	@grep -E '^FAIL|chain|spare flops|^check_floorplan' $@
+
 # ECO RELEASE
 # The own checks and hand-off steps of a release run on the ECO layout as on the flow's: a second make reads
 # the ECO's build folder as its own, with the ECO's final layout taken as it stands.
@@ -148,7 +170,7 @@ eco-all: eco-sources eco-synth eco-layout
 eco-reset-x: $(ECO_SRC)/design.json
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/reset_x.sh $(ECO_SRC)/rtl $(ECO_BUILD)/reset_x
 
-eco-own-checks: eco-nets eco-scan-flush eco-reset-x
+eco-own-checks: eco-nets eco-scan-flush eco-reset-x eco-spares eco-floorplan eco-masks
 	$(ECO_POST_MAKE) clock-report clock-ports signoff-clock-drop reset-timing read-registers
 
 eco-post: eco-own-checks
