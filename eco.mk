@@ -176,3 +176,16 @@ eco-own-checks: eco-nets eco-scan-flush eco-reset-x eco-spares eco-floorplan eco
 eco-post: eco-own-checks
 	$(MAKE) mutant-list
 	$(ECO_POST_MAKE) slew-report power-ratio-final path-groups handoff-figures views test-compare-views
+
+# PICTURE
+# The used spares and the data nets of the patch, over the clusters from the west column to the confidence unit.
+# Brackets in names become wildcards, because the selection takes glob patterns.
+ECO_PICTURE_AREA ?= 760 0 1500 900
+
+eco-picture: $(ECO_BUILD)/eco_spares.png
+
+$(ECO_BUILD)/eco_spares.png: $(ECO_BUILD)/final/mci.def $(ECO_NETS_OUT)/nets.txt flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$< FLOW_PICTURE=$@ FLOW_AREA="$(ECO_PICTURE_AREA)" \
+	  FLOW_HIGHLIGHT="$$(tr '[]\n' '** ' < $(ECO_NETS_OUT)/spares.txt)" \
+	  FLOW_HIGHLIGHT_NETS="$$(grep -v -e '^clknet' -e '^net[0-9]' $(ECO_NETS_OUT)/nets.txt | tr '[]\n' '** ')" \
+	  openroad -gui -exit flow/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1

@@ -16,16 +16,13 @@ use spare_channel_1_o21ai_0 hold_mux A1=eco_shadow_n A2=_02921_ B1=eco_shadow_wr
 use spare_channel_1_sdfrbp_0 register as u_apb_regs.shadow[54]$_DFFE_PP0P_ CLK=clknet_0__00964_ D=eco_shadow_d RESET_B=net6881 SCD=u_apb_regs.shadow[19]$_DFFE_PP1P__scan SCE=net8994 Q=u_apb_regs.shadow[54] Q_N=eco_shadow_n
 
 # READ-BACK OF BIT 8 (pclk, cluster spare_channel_1)
-# The cluster lies 240 um from the read decode, so the decode is taken from nets whose drivers hold the slew
-# limit over that distance: net8285 is the inverted read setup, _02664_ and _02667_ the inverted halves of the
-# CONFIDENCE address. The product with the shadow bit is ORed in behind the buffer of prdata[8]'s D input.
-net eco_read_select
+# net15107 is the CONFIDENCE address decode, buffered 80 um from the cluster, and net8285 the inverted read
+# setup. Their product with the shadow bit is ORed in behind the buffer of prdata[8]'s D input.
 net eco_read_select_n
 net eco_read_bit
 net eco_prdata_d8
-use spare_channel_1_nor2_0 nor A=net8285 B=_02664_ Y=eco_read_select
-use spare_channel_1_nand2_1 nand A=eco_read_select B=u_apb_regs.shadow[54] Y=eco_read_select_n
-use spare_channel_1_nor2_1 nor A=eco_read_select_n B=_02667_ Y=eco_read_bit
+use spare_channel_1_nand2_1 nand A=net15107 B=u_apb_regs.shadow[54] Y=eco_read_select_n
+use spare_channel_1_nor2_0 nor A=eco_read_select_n B=net8285 Y=eco_read_bit
 use spare_channel_1_mux2_0 or A0=net14282 A1=eco_read_bit S=eco_read_bit X=eco_prdata_d8
 reconnect u_apb_regs.prdata[8]$_SDFF_PP0_ D eco_prdata_d8
 
@@ -55,11 +52,14 @@ use spare_uniform_1_buf_0 buffer A=u_line_ctrl.pending[54] X=eco_pending_to_acti
 reconnect u_pattern.term_old[3][0]$_DFF_PP0_ SCD u_line_ctrl.pending[54]
 
 # ACTIVE BIT AND THE FORCE OF THE CONFIDENCE (clk, cluster spare_scheduler_3)
-# The active bit resets with the core and joins chain 3. A multiplexer selecting on the bit itself is its OR with
+# The active bit resets with the core and joins chain 3. Its gated clock arrives about 0.2 ns after that of the
+# chain flop before it, so the spare buffer delays the shift data for hold. A multiplexer selecting on the bit itself is its OR with
 # the pattern detector's force, which reaches the confidence register's clear term at _25709_.B.
 net u_line_ctrl.cfg[54]
 net eco_confidence_force
-use spare_scheduler_3_sdfrbp_0 register as u_line_ctrl.cfg[54]$_DFF_PP0_ CLK=clknet_leaf_7__00899_ D=eco_pending_to_active RESET_B=net10559 SCD=u_fetch_next.u_sched.top_step[2] SCE=net9693 Q=u_line_ctrl.cfg[54] Q_N=-
+net eco_active_scan_in
+use spare_scheduler_3_buf_0 buffer A=u_fetch_next.u_sched.top_step[2] X=eco_active_scan_in
+use spare_scheduler_3_sdfrbp_0 register as u_line_ctrl.cfg[54]$_DFF_PP0_ CLK=clknet_leaf_7__00899_ D=eco_pending_to_active RESET_B=net10559 SCD=eco_active_scan_in SCE=net9693 Q=u_line_ctrl.cfg[54] Q_N=-
 reconnect u_bilinear_next.align_block[12]$_DFF_P_ SCD u_line_ctrl.cfg[54]
 use spare_scheduler_3_mux2_0 or A0=u_pattern.fire_delay[4] A1=u_line_ctrl.cfg[54] S=u_line_ctrl.cfg[54] X=eco_confidence_force
 reconnect _25709_ B eco_confidence_force

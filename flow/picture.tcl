@@ -12,7 +12,14 @@ read_def $::env(FLOW_IN)
 if {[info exists ::env(FLOW_HIGHLIGHT)]} {
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Nets/*" visible false
-  select -type Inst -name $::env(FLOW_HIGHLIGHT) -highlight 0
+  foreach pattern $::env(FLOW_HIGHLIGHT) {
+    select -type Inst -name $pattern -highlight 0
+  }
+}
+if {[info exists ::env(FLOW_HIGHLIGHT_NETS)]} {
+  foreach pattern $::env(FLOW_HIGHLIGHT_NETS) {
+    select -type Net -name $pattern -highlight 1
+  }
 }
 if {[info exists ::env(FLOW_AREA)]} {
   save_image -area $::env(FLOW_AREA) -resolution 0.6 $::env(FLOW_PICTURE)

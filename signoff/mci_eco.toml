@@ -12,8 +12,8 @@ gds = "build/eco/final/mci.gds"
 [frozen]
 start = "build/flow/final/mci.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-except = ["spare_channel_1_sdfrbp_0", "spare_channel_1_sdfrbp_1", "spare_line_control_0_sdfrbp_0",
-  "spare_line_control_0_sdfrbp_1", "spare_scheduler_3_sdfrbp_0"]
+except = ["spare_channel_1_sdfrbp_0", "spare_channel_1_sdfrbp_1", "spare_uniform_1_sdfrbp_0", "spare_uniform_1_sdfrbp_1",
+  "spare_scheduler_3_sdfrbp_0"]
 reason = "the five spare flops of the patch take the names of the registers they implement, so that equivalence pairs them with the patched RTL; they keep their masters and places"
 
 # CORNERS
