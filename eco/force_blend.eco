@@ -40,13 +40,16 @@ reconnect u_apb_regs.shadow[38]$_DFFE_PP0P_ SCD u_cfg_cdc.transfer[54]
 # CORE CAPTURE AND PENDING (clk, cluster spare_uniform_1)
 # The core's chains stand in columns across the die and must stay within one flop of each other, so the two flops
 # sit in the west column's cluster on chain 0, beside leaves of their gated clocks. Spare buffers drive the long
-# wires from the transfer register and on to the active bit.
+# wires from the transfer register and on to the active bit. The gated clocks arrive late against the chain flop
+# before them, so the shift data passes the spare multiplexer, held on its first input, for hold.
 net u_cfg_cdc.cfg_data[54]
 net u_line_ctrl.pending[54]
 net eco_pending_to_active
 net eco_uniform_1_high
 use spare_uniform_1_inv_0 tie_high A=spare_uniform_1_tie_5 Y=eco_uniform_1_high
-use spare_uniform_1_sdfrbp_1 register as u_cfg_cdc.cfg_data[54]$_DFF_P_ CLK=clknet_leaf_1__00902_ D=eco_transfer_to_core RESET_B=eco_uniform_1_high SCD=u_pattern.term_old[1][2] SCE=net8951 Q=u_cfg_cdc.cfg_data[54] Q_N=-
+net eco_capture_scan_in
+use spare_uniform_1_mux2_0 buffer A0=u_pattern.term_old[1][2] A1=spare_uniform_1_tie_5 S=spare_uniform_1_tie_5 X=eco_capture_scan_in
+use spare_uniform_1_sdfrbp_1 register as u_cfg_cdc.cfg_data[54]$_DFF_P_ CLK=clknet_leaf_1__00902_ D=eco_transfer_to_core RESET_B=eco_uniform_1_high SCD=eco_capture_scan_in SCE=net8951 Q=u_cfg_cdc.cfg_data[54] Q_N=-
 use spare_uniform_1_sdfrbp_0 register as u_line_ctrl.pending[54]$_DFF_P_ CLK=clknet_leaf_1__00900_ D=u_cfg_cdc.cfg_data[54] RESET_B=eco_uniform_1_high SCD=u_cfg_cdc.cfg_data[54] SCE=net8951 Q=u_line_ctrl.pending[54] Q_N=-
 use spare_uniform_1_buf_0 buffer A=u_line_ctrl.pending[54] X=eco_pending_to_active
 reconnect u_pattern.term_old[3][0]$_DFF_PP0_ SCD u_line_ctrl.pending[54]

@@ -559,6 +559,11 @@ class Checker:
                     # count as buffers only with a patch, so the check of the placed layout stays as released.
                     elif self.patch is not None and master.startswith(HOLD_CELLS) and pin == "A":
                         pending.append((net_of.get((instance, "X")), inverted))
+                    # An ECO may delay a shift path for hold through a spare multiplexer whose select stays on
+                    # its tie-low net, which passes A0.
+                    elif (self.patch is not None and master.startswith("sg13g2_mux2") and pin == "A0"
+                          and re.fullmatch(r"spare_\w+_tie_\d+", unescape(net_of.get((instance, "S")) or ""))):
+                        pending.append((net_of.get((instance, "X")), inverted))
                     elif master.startswith("sg13g2_inv_") and pin == "A":
                         pending.append((net_of.get((instance, "Y")), 1 - inverted))
             return stops

@@ -26,8 +26,22 @@ def read_netlist(path):
     return outputs, loads
 
 
+TIES = {}
+
+
 def output_of(pins):
     return pins.get("X", pins.get("Y"))
+
+
+def passes(name, master, pin, cells):
+    # Buffers, inverters and hold cells pass the shift data, and so does a multiplexer whose select sits on a
+    # tie-low cell's net, through A0.
+    if PASSING.fullmatch(master):
+        return pin == "A"
+    if master.startswith("sg13g2_mux2") and pin == "A0":
+        select = cells[name][1].get("S", "")
+        return any(cells[other][0] == "sg13g2_tielo" and cells[other][1].get("L_LO") == select for other in TIES.get(select, []))
+    return False
 
 
 def reaches_chain(net, index, cells, loads, depth=8):
@@ -36,7 +50,7 @@ def reaches_chain(net, index, cells, loads, depth=8):
     for name, master, pin in loads.get(net, []):
         if master == SCAN_FLOP and pin == "SCD":
             return True
-        if depth and PASSING.fullmatch(master) and pin == "A" and reaches_chain(output_of(cells[name][1]), index, cells,
+        if depth and passes(name, master, pin, cells) and reaches_chain(output_of(cells[name][1]), index, cells,
                                                                                  loads, depth - 1):
             return True
     return False
@@ -50,8 +64,7 @@ def trace(index, cells, loads, limit):
             return flops
         followers = [(name, master, pin) for name, master, pin in loads.get(net, [])
                      if (master == SCAN_FLOP and pin == "SCD")
-                     or (PASSING.fullmatch(master) and pin == "A" and reaches_chain(output_of(cells[name][1]), index, cells,
-                                                                                    loads))]
+                     or (passes(name, master, pin, cells) and reaches_chain(output_of(cells[name][1]), index, cells, loads))]
         if len(followers) != 1:
             sys.exit(f"scan_chains: chain {index} branches or ends at net {net} ({len(followers)} followers)")
         name, master, pin = followers[0]
@@ -72,6 +85,9 @@ def main():
     parser.add_argument("--compare", help="chain table to print the length changes against")
     args = parser.parse_args()
     cells, loads = read_netlist(args.netlist)
+    for name, (master, pins) in cells.items():
+        if master == "sg13g2_tielo":
+            TIES.setdefault(pins.get("L_LO"), []).append(name)
     rows = []
     for index in range(args.chains):
         flops = trace(index, cells, loads, 100000)
