@@ -229,3 +229,55 @@ A review of release 1.1 (run r14) from the chip's side found the cases below in 
      - minor
      - The README's release table names each release by its layout commit and its figures commit.
      - README, section Releases
+
+Review of the forced-blend change
+---------------------------------
+
+Release 1.3 adds ``CONFIDENCE.FORCE_BLEND`` (bit 8) as a metal-only ECO on the spare cells of release 1.2. We read the RTL with its patch, the layout patch, the interface and the plan, the ECO's sign-off configuration and both constraint files, and traced each new flop's clock, reset, data and scan pins in the ECO layout's netlist as it stood in the build folder at 02:57 UTC. We worked these cases through the RTL and the netlist: a commit refused while ``BUSY`` is 1 with the bit written in between, ``rst_n`` while the bit is active and during a transfer that carries it, ``presetn`` alone and both resets, a frame start before and after the core's acknowledge, two commits before one frame start, scan shift and capture through the new flops, the read-back of bit 8 at the setup edge, and the two multiplexers used as OR gates. We ran no layout, sign-off, equivalence or bench job. The one simulation behind EC-6 is a timed RTL run of the transfer block alone and is not part of the tree.
+
+The first five cases come from the earlier review of the plan. Our own cases follow from EC-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - EC-1
+     - If every new flop took its domain's reset, ``presetn`` in mid-transfer would clear the transfer bit, and the core would capture ``FORCE_BLEND`` = 0 with the other fields new, a mix that the interface rules out. Equivalence also fails against RTL that leaves these bits unreset.
+     - serious
+     - Each new flop takes the reset of the RTL register it implements. The shadow bit is on the APB reset and the active bit on the core reset. The transfer, capture and pending bits hold ``RESET_B`` high through a spare inverter from a tie-low net or from an existing tie-high net. The netlist trace matches this, with both reset nets passing the ``test_mode`` multiplexer of their synchronizer.
+     - ``+test=force_reset`` (``presetn`` in each cycle of a transfer with ``FORCE_BLEND`` = 1 in the commit). That is an RTL run, so the layout's reset wiring rests on equivalence (EC-7).
+   * - EC-2
+     - New flops on a free-running leaf would load at every edge, while the configuration groups load only through clock gates. Holding them would need a multiplexer per flop, and a leaf that already has 8 sinks breaks the fanout limit.
+     - serious
+     - Each new flop is on its own group's gated clock, on a leaf with fewer than 8 sinks or behind a spare buffer. In the trace the shadow bit is on the confidence group's gated net (7 sinks, the six ``CONFIDENCE`` bits and the new one) and keeps that group's hold multiplexer. The transfer, capture, pending and active bits are on leaves of the transfer, capture, pending and active gates.
+     - ``+test=force_blend`` (a write in mid-frame, a frame start during the transfer), ``make slew-report``, fanout in sign-off's electrical check on the ECO layout
+   * - EC-3
+     - Putting the field inside the packed configuration word would move the bits above it and rename about 155 registers in five stages, which the frozen placement check counts as removed cells.
+     - serious
+     - The field goes at the top of the word (bit 54), where no existing bit moves. Only the five used spare flops are renamed, and they are listed under ``except``.
+     - sign-off's frozen check on the ECO layout
+   * - EC-4
+     - Sign-off cannot read the flow's database as the frozen check's start, because the layout tool writes it and sign-off reads the start with OpenROAD.
+     - serious
+     - The start is release 1.2's final DEF, rebuilt by this tree's flow and checked against its sha256 (d2f6d0d4f1cff8d3) before the ECO starts.
+     - sign-off's frozen check on the ECO layout
+   * - EC-5
+     - Clock wires to spares in fixed clusters can reach 0.45 ns of slew, which sign-off's electrical check passes because it holds clock pins to 0.55 ns. ``make spares`` and the floorplan check's scan rule fail on any used spare.
+     - serious
+     - The own checks run on the ECO layout, and ``make spares`` and the floorplan check take the used spares from the patch.
+     - ``make eco-nets``, ``make eco-scan-flush``, ``make slew-report``, ``make clock-report``, ``make clock-ports`` in the release run. The reset simulation does not read the layout (EC-7).
+   * - EC-6
+     - ``rst_n`` sampled low at the edge E that captures a commit. At E the capture register loads and ``cfg_ack`` and ``cfg_update`` rise, and right after E the core reset clears both. ``cfg_ack`` is therefore high only for the reset tree's delay. If a ``pclk`` edge falls in that window, the acknowledge synchronizer takes it and ``cfg_req`` falls, so after the release the core sees no request, and ``pending`` never loads because ``cfg_update`` was cleared first. The commit is lost, with ``FORCE_BLEND`` = 1 in it, while ``BUSY`` reads 0 and ``CONFIGURED`` 0. The interface's Resets section says that such a commit completes once the core is out of reset. In the timed run (1.5 ns reset tree, ``pclk`` edge 1.15 ns after E, reset held 12 cycles) the request fell at 350 ns and no ``cfg_update`` followed. With ``pclk`` shifted by 5 ns the same sequence completed. The fault is in release 1.2's base layers and is not caused by the ECO.
+     - serious
+     - The APB side should take an acknowledge only when the synchronizer output is high in two successive ``pclk`` cycles, because a runt pulse is seen in at most one cycle and a real acknowledge stays high until the request falls. That is new logic in the transfer block for the next base-layer release. For release 1.3 the interface's ``rst_n`` row must say that a commit captured at the edge that samples ``rst_n`` low can be dropped, and that software commits again when ``CONFIGURED`` reads 0 after a core reset.
+     - None yet. A zero-delay bench cannot show the runt, so ``+test=force_reset`` needs a case with the reset tree delay modelled and a ``pclk`` edge inside it, or a gate-level run of the ECO netlist with delays.
+   * - EC-7
+     - ``make eco-reset-x`` simulates the patched RTL, not the ECO layout's netlist, so the reset simulation named for EC-1 and EC-5 never reads the layout. A patch that put the transfer bit's ``RESET_B`` on ``presetn`` would pass it, and so would ``+test=force_reset``. The layout's reset wiring is then checked only by equivalence, which holds ``scan_en`` and ``test_mode`` at 0 and does not look for glitches on resets.
+     - serious
+     - ``eco-reset-x`` should simulate the ECO netlist from an unknown state with the kit's cell models, in both ``test_mode`` settings, and should be seen to fail once on a patch with the transfer bit reset by ``presetn``. Until then the covering entries of EC-1 and EC-5 must not cite it for the layout.
+     - ``make eco-reset-x`` on the ECO netlist, which does not exist yet
