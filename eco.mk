@@ -163,14 +163,22 @@ $(ECO_BUILD)/check_floorplan.txt: $(ECO_BUILD)/final/mci.def $(BUILD)/scan_swap.
 ECO_POST_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD)/unused -o $(ECO_BUILD)/final/mci.def \
   -o $(ECO_BUILD)/final/mci.gds
 
-.PHONY: eco-all eco-reset-x eco-own-checks eco-post
+.PHONY: eco-all eco-reset-x eco-reset-x-netlist test-reset-x-netlist eco-own-checks eco-post
 
 eco-all: eco-sources eco-synth eco-layout
 
 eco-reset-x: $(ECO_SRC)/design.json
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/reset_x.sh $(ECO_SRC)/rtl $(ECO_BUILD)/reset_x
 
-eco-own-checks: eco-nets eco-scan-flush eco-reset-x eco-spares eco-floorplan eco-masks
+# The same reset check on the ECO layout's netlist, with the kit's cell models, so that the layout's own reset
+# wiring is simulated and not only proved equal with the test inputs held.
+eco-reset-x-netlist: $(ECO_BUILD)/final/mci.def
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/reset_x_netlist.sh $(ECO_BUILD)/final/mci.v $(ECO_BUILD)/reset_x_netlist
+
+test-reset-x-netlist: $(ECO_BUILD)/final/mci.def
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash tests/test_reset_x_netlist.sh $(ECO_BUILD)/final/mci.v build/tests/reset_x_netlist
+
+eco-own-checks: eco-nets eco-scan-flush eco-reset-x eco-reset-x-netlist eco-spares eco-floorplan eco-masks
 	$(ECO_POST_MAKE) clock-report clock-ports signoff-clock-drop reset-timing read-registers
 
 eco-post: eco-own-checks

@@ -70,10 +70,14 @@ module mci_reset_x_tb;
   // CHECK
   logic checking = 1'b0;
 
+  // In a netlist each scan output carries the last flop of its chain, which may be a register without a reset.
+  bit netlist = 1'b0;
+  initial netlist = $test$plusargs("netlist");
+
   always @(negedge clk) begin
     if (checking) begin
       if ($isunknown({row0_ready, row1_ready, vec_ready, pix_valid, pix_sof, pix_sol, pix_eol, pix_data,
-                      prdata, pready, pslverr, scan_out})) begin
+                      prdata, pready, pslverr}) || (!netlist && $isunknown(scan_out))) begin
         unknown_cycles++;
         if (unknown_cycles <= 5) begin
           $display("unknown output at %0t: ready %b%b%b pix %b%b%b%b %h apb %h %b %b", $time, row0_ready, row1_ready,
