@@ -11,3 +11,5 @@ TOOL_VERSIONS = $(SYNTHESIS_VERSION) $(LAYOUT_VERSION)
 # SIMULATION
 # The four-state reset simulation; the bench itself runs in Verilator through sign-off.
 FOUR_STATE_SIM = poppy sim
+# A netlist runs with the cell models alone, without their timing checks.
+FOUR_STATE_NETLIST_OPTIONS = -nospecify
