@@ -173,10 +173,10 @@ eco-reset-x: $(ECO_SRC)/design.json
 # The same reset check on the ECO layout's netlist, with the kit's cell models, so that the layout's own reset
 # wiring is simulated and not only proved equal with the test inputs held.
 eco-reset-x-netlist: $(ECO_BUILD)/final/mci.def
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" scripts/reset_x_netlist.sh $(ECO_BUILD)/final/mci.v $(ECO_BUILD)/reset_x_netlist
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_NETLIST_OPTIONS="$(FOUR_STATE_NETLIST_OPTIONS)" scripts/reset_x_netlist.sh $(ECO_BUILD)/final/mci.v $(ECO_BUILD)/reset_x_netlist
 
 test-reset-x-netlist: $(ECO_BUILD)/final/mci.def
-	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash tests/test_reset_x_netlist.sh $(ECO_BUILD)/final/mci.v build/tests/reset_x_netlist
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_NETLIST_OPTIONS="$(FOUR_STATE_NETLIST_OPTIONS)" bash tests/test_reset_x_netlist.sh $(ECO_BUILD)/final/mci.v build/tests/reset_x_netlist
 
 eco-own-checks: eco-nets eco-scan-flush eco-reset-x eco-reset-x-netlist eco-spares eco-floorplan eco-masks
 	$(ECO_POST_MAKE) clock-report clock-ports signoff-clock-drop reset-timing read-registers

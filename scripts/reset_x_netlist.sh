@@ -22,6 +22,6 @@ fi
 } > "$out_dir/files.f"
 
 ${FOUR_STATE_SIM:?the four-state simulator command is not set} -f "$out_dir/files.f" --top mci_reset_x_tb --seed 1 \
-  -nospecify +netlist > "$out_dir/sim.log" 2>&1 || true
+  ${FOUR_STATE_NETLIST_OPTIONS:-} +netlist > "$out_dir/sim.log" 2>&1 || true
 tail -n 8 "$out_dir/sim.log"
 grep -q "RESET-X PASS" "$out_dir/sim.log"
