@@ -235,6 +235,8 @@ Review of the forced-blend change
 
 Release 1.3 adds ``CONFIDENCE.FORCE_BLEND`` (bit 8) as a metal-only ECO on the spare cells of release 1.2. We read the RTL with its patch, the layout patch, the interface and the plan, the ECO's sign-off configuration and both constraint files, and traced each new flop's clock, reset, data and scan pins in the ECO layout's netlist as it stood in the build folder at 02:57 UTC. We worked these cases through the RTL and the netlist: a commit refused while ``BUSY`` is 1 with the bit written in between, ``rst_n`` while the bit is active and during a transfer that carries it, ``presetn`` alone and both resets, a frame start before and after the core's acknowledge, two commits before one frame start, scan shift and capture through the new flops, the read-back of bit 8 at the setup edge, and the two multiplexers used as OR gates. We ran no layout, sign-off, equivalence or bench job. The one simulation behind EC-6 is a timed RTL run of the transfer block alone and is not part of the tree.
 
+The layout patch changed after this reading. The capture and pending bits moved from ``spare_line_control_0`` to ``spare_uniform_1`` on chain 0 and the active bit from chain 2 to chain 3, so that the core's chains stay within one flop of each other, and the shift inputs of the capture and active bits pass a spare multiplexer and a spare buffer for hold. Those changes were checked by sign-off's frozen, equivalence and timing checks, ``make eco-floorplan``, ``make eco-scan-flush`` and ``make eco-reset-x-netlist``, not by a second reading.
+
 The first five cases come from the earlier review of the plan. Our own cases follow from EC-6.
 
 .. list-table::
@@ -250,7 +252,7 @@ The first five cases come from the earlier review of the plan. Our own cases fol
      - If every new flop took its domain's reset, ``presetn`` in mid-transfer would clear the transfer bit, and the core would capture ``FORCE_BLEND`` = 0 with the other fields new, a mix that the interface rules out. Equivalence also fails against RTL that leaves these bits unreset.
      - serious
      - Each new flop takes the reset of the RTL register it implements. The shadow bit is on the APB reset and the active bit on the core reset. The transfer, capture and pending bits hold ``RESET_B`` high through a spare inverter from a tie-low net or from an existing tie-high net. The netlist trace matches this, with both reset nets passing the ``test_mode`` multiplexer of their synchronizer.
-     - ``+test=force_reset`` (``presetn`` in each cycle of a transfer with ``FORCE_BLEND`` = 1 in the commit). That is an RTL run, so the layout's reset wiring rests on equivalence (EC-7).
+     - ``+test=force_reset`` (``presetn`` in each cycle of a transfer with ``FORCE_BLEND`` = 1 in the commit), on the RTL and, in sign-off's gate-level simulation, on the ECO netlist (EC-7)
    * - EC-2
      - New flops on a free-running leaf would load at every edge, while the configuration groups load only through clock gates. Holding them would need a multiplexer per flop, and a leaf that already has 8 sinks breaks the fanout limit.
      - serious
@@ -270,7 +272,7 @@ The first five cases come from the earlier review of the plan. Our own cases fol
      - Clock wires to spares in fixed clusters can reach 0.45 ns of slew, which sign-off's electrical check passes because it holds clock pins to 0.55 ns. ``make spares`` and the floorplan check's scan rule fail on any used spare.
      - serious
      - The own checks run on the ECO layout, and ``make spares`` and the floorplan check take the used spares from the patch.
-     - ``make eco-nets``, ``make eco-scan-flush``, ``make slew-report``, ``make clock-report``, ``make clock-ports`` in the release run. The reset simulation does not read the layout (EC-7).
+     - ``make eco-nets``, ``make eco-scan-flush``, ``make eco-spares``, ``make eco-floorplan``, ``make slew-report``, ``make clock-report``, ``make clock-ports``, ``make eco-reset-x-netlist`` in the release run
    * - EC-6
      - ``rst_n`` sampled low at the edge E that captures a commit. At E the capture register loads and ``cfg_ack`` and ``cfg_update`` rise, and right after E the core reset clears both. ``cfg_ack`` is therefore high only for the reset tree's delay. If a ``pclk`` edge falls in that window, the acknowledge synchronizer takes it and ``cfg_req`` falls, so after the release the core sees no request, and ``pending`` never loads because ``cfg_update`` was cleared first. The commit is lost, with ``FORCE_BLEND`` = 1 in it, while ``BUSY`` reads 0 and ``CONFIGURED`` 0. The interface's Resets section says that such a commit completes once the core is out of reset. In the timed run (1.5 ns reset tree, ``pclk`` edge 1.15 ns after E, reset held 12 cycles) the request fell at 350 ns and no ``cfg_update`` followed. With ``pclk`` shifted by 5 ns the same sequence completed. The fault is in release 1.2's base layers and is not caused by the ECO.
      - serious
@@ -279,5 +281,5 @@ The first five cases come from the earlier review of the plan. Our own cases fol
    * - EC-7
      - ``make eco-reset-x`` simulates the patched RTL, not the ECO layout's netlist, so the reset simulation named for EC-1 and EC-5 never reads the layout. A patch that put the transfer bit's ``RESET_B`` on ``presetn`` would pass it, and so would ``+test=force_reset``. The layout's reset wiring is then checked only by equivalence, which holds ``scan_en`` and ``test_mode`` at 0 and does not look for glitches on resets.
      - serious
-     - ``eco-reset-x`` should simulate the ECO netlist from an unknown state with the kit's cell models, in both ``test_mode`` settings, and should be seen to fail once on a patch with the transfer bit reset by ``presetn``. Until then the covering entries of EC-1 and EC-5 must not cite it for the layout.
-     - ``make eco-reset-x`` on the ECO netlist, which does not exist yet
+     - ``make eco-reset-x-netlist`` runs the same four-state reset check on the ECO netlist with the kit's cell models, from an unknown state, with ``test_mode`` at 0. It was seen to fail on a copy whose ``pready`` register had its D input cut. A reset on the wrong net gives no unknown output, so it is not caught there. The bench runs on the final netlist in sign-off's gate-level simulation, which is where ``+test=force_reset`` exercises the layout's reset wiring for EC-1. The check with ``test_mode`` at 1 was not written.
+     - ``make eco-reset-x-netlist``, ``make test-reset-x-netlist``, sign-off's gate-level simulation of ``+test=force_reset``
