@@ -19,6 +19,11 @@ endif
 # The layout checks among the flow's own tests read the clock tree database.
 	@$(CI_STEP) clock-tree $(MAKE) cts
 	@$(CI_STEP) flow-checks $(MAKE) test-flow check-floorplan
+# The ECO of release 1.3: its bench and mutants on the patched RTL, its layout on release 1.2's, the patch
+# stage's refusals, equivalence with the patched RTL and the spare and scan rules.
+	@$(CI_STEP) eco-function $(MAKE) eco-function CI_OUT=$(CI_OUT)
+	@$(CI_STEP) eco-layout $(MAKE) eco-layout test-eco-patch
+	@$(CI_STEP) eco-checks $(MAKE) eco-equivalence eco-spares eco-floorplan test-scan-chains
 	@awk -F '\t' '{ total += $$2; printf "%-12s %6d s\n", $$1, $$2 } END { printf "%-12s %6d s\n", "total", total }' \
 	  $(CI_OUT)/times.tsv
 	@echo "ci: $$(wc -l < $(CI_OUT)/times.tsv) passed, 0 failed"

@@ -157,6 +157,12 @@ $(ECO_BUILD)/check_floorplan.txt: $(ECO_BUILD)/final/mci.def $(BUILD)/scan_swap.
 	@mv $@.part $@
 	@grep -E '^FAIL|chain|spare flops|^check_floorplan' $@
 
+# CONTINUOUS INTEGRATION
+.PHONY: eco-function
+
+eco-function: $(ECO_SRC)/design.json
+	signoff run signoff/mci_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco-function
+
 # ECO RELEASE
 # The own checks and hand-off steps of a release run on the ECO layout as on the flow's: a second make reads
 # the ECO's build folder as its own, with the ECO's final layout taken as it stands.
