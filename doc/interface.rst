@@ -200,8 +200,23 @@ Each accepted line start produces exactly 1366 consecutive cycles of ``pix_valid
 Pixel values are given by the plan's pixel arithmetic with the rows and block rows that are readable in that line. In short:
 
 * A frame's compensated pixel is unavailable when its footprint leaves the frame or the six-row window, touches a row that is not readable, or when the block's vector is missing (its block row not readable).
-* If either frame's compensated pixel is unavailable, or the pattern detector fires, the output is the phase-weighted blend of the co-located pixels.
+* If either frame's compensated pixel is unavailable, or the pattern detector fires, or ``CONFIDENCE.FORCE_BLEND`` is in effect, the output is the phase-weighted blend of the co-located pixels.
 * If one frame's co-located row is not readable, the other frame's co-located pixel stands in for it. If neither is readable, both take the ``FILL`` value and the pixel counts in ``MISSING.COLOCATED``.
+
+Forced blend
+~~~~~~~~~~~~
+
+Across a scene cut the estimator's vectors point at unrelated content, and where the picture is flat the match error stays small, so the confidence can keep a high weight on compensated pixels that are wrong. The timing controller's firmware detects the cut and sets ``CONFIDENCE.FORCE_BLEND`` for the frames that must not use motion compensation.
+
+While the bit is 1 in the active configuration, every output pixel is the phase-weighted blend of the co-located pixels, with the substitution and ``FILL`` rules above. This is the same pixel that a vector reaching outside the row window gives at any time. Like the other fields, the bit takes effect at the first accepted frame start after the core has taken the commit, holds for whole frames, and returns to 0 with a core reset. Rows, block rows and footprint words are fetched as before, and the stream handshakes, the latency of 27 cycles, the output rate and the APB timing do not change.
+
+The status counters keep their definitions while the bit is in effect:
+
+* ``FALLBACK`` counts a pixel only if either compensated pixel was unavailable. A pixel that is blended only because of the bit does not count, so a forced frame adds the same count as the same frame without the bit.
+* ``MISSING.COLOCATED`` counts the pixels that took ``FILL``, as without the bit.
+* ``MISSING.LATE`` counts the pixels whose footprint words were still missing when the pixel was due, as without the bit. The fetch does not change, so this count does not either.
+
+With the bit at 0 the block behaves as release 1.2, cycle for cycle.
 
 Registers
 ---------
@@ -238,9 +253,9 @@ The registers sit in the ``pclk`` domain. Addresses are byte addresses of 32-bit
    * - 0x00C
      - ``CONFIDENCE``
      - RW
-     - 2:0 ``ERROR_SHIFT``, 6:4 ``SPREAD_SHIFT``
-     - 4, 4
-     - Scaling of match error and vector spread
+     - 2:0 ``ERROR_SHIFT``, 6:4 ``SPREAD_SHIFT``, 8 ``FORCE_BLEND``
+     - 4, 4, 0
+     - Scaling of match error and vector spread. ``FORCE_BLEND`` at 1 makes every output pixel the co-located blend (see Forced blend)
    * - 0x010
      - ``PATTERN``
      - RW
@@ -330,3 +345,14 @@ Resets
      - The APB registers and the APB side of both transfers return to reset values, and ``pready`` is low. The core keeps running on its active configuration. A commit in transfer either takes effect with its own values, if the core had seen its request, or is dropped, and ``COMMIT_FRAME`` tells which. It never delivers a mix of old and new values, because the transfer register is cleared by no reset and cannot be written while the request or acknowledge is high. ``BUSY`` reads 1 for the first three cycles after the release while the transfer settles
    * - Both
      - As both rows above
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+   * - 1.3
+     - ``CONFIDENCE.FORCE_BLEND`` (bit 8) added, with the forced blend and the counters' behaviour under it. With the bit at 0 nothing seen at the ports changes

@@ -43,7 +43,7 @@ Units
      - ``PERIOD_COUNT`` candidate periods on co-located luma ahead of the output
    * - Confidence
      - ``mci_confidence``
-     - weighs match and block error against the vector spread, forced to 0 by the detector
+     - weighs match and block error against the vector spread, forced to 0 by the detector or by ``FORCE_BLEND``
    * - Blend
      - ``mci_blend``
      - co-located blend and the final cross-fade, output register
@@ -166,11 +166,12 @@ Confidence and output
    cost = M + (error >> 4)
    c1   = 16 - min(16, cost >> CONFIDENCE.ERROR_SHIFT)
    c    = max(0, c1 - min(16, S >> CONFIDENCE.SPREAD_SHIFT))
-   c    = 0   if the detector fires, or either compensated pixel is unavailable
+   c    = 0   if the detector fires, or either compensated pixel is unavailable,
+              or CONFIDENCE.FORCE_BLEND is 1
 
    Yout = (c Ymc + (16-c) Yb + 8) >> 4                 Cout likewise
 
-``pix_data`` is ``{Cout, Yout}``. ``FALLBACK`` counts the output pixels with an unavailable compensated pixel, ``MISSING.COLOCATED`` those that took ``FILL``.
+``pix_data`` is ``{Cout, Yout}``. ``FALLBACK`` counts the output pixels with an unavailable compensated pixel, ``MISSING.COLOCATED`` those that took ``FILL``. Neither looks at ``FORCE_BLEND``, so a forced pixel counts in ``FALLBACK`` only if a compensated pixel was unavailable.
 
 Row fetch and scheduling
 ------------------------
@@ -269,6 +270,35 @@ The two clocks are asynchronous. Each reset pin is sampled by its own clock thro
      - ``constraints/mci_shift.sdc``
      - both at 40 ns
      - ``scan_en`` 1, ``test_mode`` 1, ``rst_n`` and ``presetn`` 1
+
+Forced blend
+~~~~~~~~~~~~
+
+``CONFIDENCE.FORCE_BLEND`` travels with the rest of the configuration. It is bit 54, the top bit of the configuration word, so that no other field moves. We add one flop to each stage of the path and one term to the confidence unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Module
+     - Loaded
+   * - APB shadow
+     - ``mci_apb_regs``
+     - at an accepted write to ``CONFIDENCE``, from ``pwdata[8]``
+   * - Transfer register
+     - ``mci_cfg_cdc``
+     - at the accepted ``COMMIT``
+   * - Core capture
+     - ``mci_cfg_cdc``
+     - when the synchronized request is first seen
+   * - Pending configuration
+     - ``mci_line_ctrl``
+     - one cycle after the capture
+   * - Active configuration
+     - ``mci_line_ctrl``
+     - at the next accepted frame start, reset to 0 by ``rst_n``
+
+In ``mci_confidence`` the active bit is ORed with the pattern detector's fire and the unavailable flag into the force of the confidence register to 0. The bit changes only at an accepted frame start, which comes at least 1400 cycles after the last line start, while the last pixel of a line leaves at T + 1392. No line is in flight when it changes, so it needs no timing exception and acts on whole frames. The blend unit and its counters are untouched.
 
 Every flop is a scan flop with asynchronous reset. Clock gates are ``mci_clock_gate`` around the kit's gate with ``scan_en`` on its test input. ``test_mode`` bypasses the reset synchronizers. There are eight chains, seven balanced chains in ``clk`` and one in ``pclk``. No chain crosses clocks or ends on the first stage of a synchronizer.
 
@@ -413,4 +443,15 @@ The specification's ``cells`` limit of 62,000 is the planned ceiling, not the es
 Verification
 ------------
 
-The reference model ``model/mci_model.py`` computes every output pixel, the latency and the status counters from the stimulus and the rules above. The testbench drives the ports, checks every pixel against its own copy of the rules and against cases that the model writes into ``tests/cases/``, and prints the figures that the specification's goals name.
+The reference model ``model/mci_model.py`` computes every output pixel, the latency and the status counters from the stimulus and the rules above. The testbench drives the ports, checks every pixel against its own copy of the rules and against cases that the model writes into ``tests/cases/``, and prints the figures that the specification's goals name. For ``FORCE_BLEND`` the testbench adds two runs. ``force_blend`` covers the reset value and read-back of bit 8, a forced frame followed by an unforced one, a write and a commit inside a frame, a commit refused while ``BUSY`` is 1, a forced frame with vectors out of the window and rows that take ``FILL``, and frame starts during the transfer. ``force_reset`` covers a core reset while the bit is in effect and ``presetn`` at each edge of a transfer that carries it.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+   * - 1.3
+     - ``CONFIDENCE.FORCE_BLEND`` added as a change in the metal layers on the base layers of release 1.2. The RTL, testbench and model changes are kept as patches beside the frozen design, which still builds release 1.2
