@@ -3,7 +3,7 @@
 ECO_BUILD ?= build/eco
 ECO_SRC = $(ECO_BUILD)/src
 ECO_PATCHES = eco/rtl.patch $(filter-out eco/rtl.patch,$(sort $(wildcard eco/*.patch)))
-ECO_PLUSARGS ?=
+ECO_PLUSARGS ?= +test=force_blend +test=force_reset
 
 .PHONY: eco-sources
 
