@@ -59,7 +59,11 @@ def class_list(text, kind):
 # Reuses a build of the same sources and flags, here or in the folder of an earlier run
 def build(name, sources, out, jobs, reuse=None):
     folder = out / name
-    digest = hashlib.sha256(" ".join(VERILATOR_FLAGS).encode())
+    try:
+        version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout
+    except OSError as error:
+        raise CheckError(f"verilator: {error}")
+    digest = hashlib.sha256((version + " ".join(VERILATOR_FLAGS)).encode())
     for source in sources:
         digest.update(str(source).encode() + b"\0" + Path(source).read_bytes())
     stamp = folder / "sources.sha256"
