@@ -371,3 +371,4 @@ include slew.mk
 include handoff.mk
 include masks.mk
 include eco.mk
+include eco_bench.mk
