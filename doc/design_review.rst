@@ -277,7 +277,7 @@ The first five cases come from the earlier review of the plan. Our own cases fol
      - ``rst_n`` sampled low at the edge E that captures a commit. At E the capture register loads and ``cfg_ack`` and ``cfg_update`` rise, and right after E the core reset clears both. ``cfg_ack`` is therefore high only for the reset tree's delay. If a ``pclk`` edge falls in that window, the acknowledge synchronizer takes it and ``cfg_req`` falls, so after the release the core sees no request, and ``pending`` never loads because ``cfg_update`` was cleared first. The commit is lost, with ``FORCE_BLEND`` = 1 in it, while ``BUSY`` reads 0 and ``CONFIGURED`` 0. The interface's Resets section says that such a commit completes once the core is out of reset. In the timed run (1.5 ns reset tree, ``pclk`` edge 1.15 ns after E, reset held 12 cycles) the request fell at 350 ns and no ``cfg_update`` followed. With ``pclk`` shifted by 5 ns the same sequence completed. The fault is in release 1.2's base layers and is not caused by the ECO.
      - serious
      - The APB side should take an acknowledge only when the synchronizer output is high in two successive ``pclk`` cycles, because a runt pulse is seen in at most one cycle and a real acknowledge stays high until the request falls. That is new logic in the transfer block for the next base-layer release. For release 1.3 the interface's ``rst_n`` row must say that a commit captured at the edge that samples ``rst_n`` low can be dropped, and that software commits again when ``CONFIGURED`` reads 0 after a core reset.
-     - None yet. A zero-delay bench cannot show the runt, so ``+test=force_reset`` needs a case with the reset tree delay modelled and a ``pclk`` edge inside it, or a gate-level run of the ECO netlist with delays.
+     - Open. The interface's ``rst_n`` row was corrected for release 1.3, and the fix waits for the next base-layer release. No test shows the runt: a zero-delay bench cannot, and a case with the reset tree's delay modelled and a ``pclk`` edge inside it was not written.
    * - EC-7
      - ``make eco-reset-x`` simulates the patched RTL, not the ECO layout's netlist, so the reset simulation named for EC-1 and EC-5 never reads the layout. A patch that put the transfer bit's ``RESET_B`` on ``presetn`` would pass it, and so would ``+test=force_reset``. The layout's reset wiring is then checked only by equivalence, which holds ``scan_en`` and ``test_mode`` at 0 and does not look for glitches on resets.
      - serious

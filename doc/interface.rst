@@ -340,7 +340,7 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - The core returns to its reset state: active configuration at reset values, ``CONFIGURED`` 0, counters 0, every row and block row missing, receivers in Wait, no line in progress, every ready and ``pix_valid`` low. The APB registers keep their values, so software must commit again; ``STATUS.CONFIGURED`` shows when it has. A commit in transfer completes with its own values once the core is out of reset
+     - The core returns to its reset state: active configuration at reset values, ``CONFIGURED`` 0, counters 0, every row and block row missing, receivers in Wait, no line in progress, every ready and ``pix_valid`` low. The APB registers keep their values, so software must commit again; ``STATUS.CONFIGURED`` shows when it has. A commit in transfer completes with its own values once the core is out of reset, except one that the core takes at the very edge that samples ``rst_n`` low: its acknowledge then lasts only the reset tree's delay, and if a ``pclk`` edge falls inside it the commit is dropped, with ``BUSY`` back at 0 and ``CONFIGURED`` at 0. Software that sees ``CONFIGURED`` at 0 after a core reset must commit again
    * - ``presetn`` alone
      - The APB registers and the APB side of both transfers return to reset values, and ``pready`` is low. The core keeps running on its active configuration. A commit in transfer either takes effect with its own values, if the core had seen its request, or is dropped, and ``COMMIT_FRAME`` tells which. It never delivers a mix of old and new values, because the transfer register is cleared by no reset and cannot be written while the request or acknowledge is high. ``BUSY`` reads 1 for the first three cycles after the release while the transfer settles
    * - Both
@@ -355,4 +355,4 @@ Changes
    * - Release
      - Change
    * - 1.3
-     - ``CONFIDENCE.FORCE_BLEND`` (bit 8) added, with the forced blend and the counters' behaviour under it. With the bit at 0 nothing seen at the ports changes
+     - ``CONFIDENCE.FORCE_BLEND`` (bit 8) added, with the forced blend and the counters' behaviour under it. With the bit at 0 nothing seen at the ports changes. The ``rst_n`` row of the reset table now states that a commit taken at the edge that samples ``rst_n`` low can be dropped, which release 1.2 already did
