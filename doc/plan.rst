@@ -407,6 +407,33 @@ The spares are added after scan stitching and before detailed placement, because
 
 Each spare is named ``spare_<region>_<cluster>_<type>_<n>`` (``spare_channel_3_nor2_1``), with ties ``spare_<region>_<cluster>_tielo_<n>`` on nets ``spare_<region>_<cluster>_tie_<n>``. The flow's checks of unclocked and unstitched flops pass over spare flops by this prefix alone, and ``make spares`` lists every spare of the final layout and fails unless each one of the count above is fixed, tied and open.
 
+Use in release 1.3
+^^^^^^^^^^^^^^^^^^
+
+The ``FORCE_BLEND`` change uses 17 spares of three clusters, connected in the metal and via layers alone by ``eco/force_blend.eco``. The change needs five flops, two in ``pclk`` and three in ``clk``, each in a cluster beside a leaf of its register group's gated clock, and gates for the shadow's hold, the read-back of bit 8 and the OR into the confidence. The buffers drive the long wires between clusters and delay the shift inputs of two flops for hold, and the inverters hold the unreset flops' ``RESET_B`` high from a tie-low net.
+
+.. list-table:: Spares used by release 1.3
+   :header-rows: 1
+
+   * - Cluster
+     - Clock domain
+     - Flops
+     - Gates
+   * - ``spare_channel_1``
+     - ``pclk``
+     - APB shadow, transfer register
+     - 2 ``nand2``, 1 ``o21ai``, 1 ``nor2``, 1 ``mux2``, 1 ``inv``, 1 ``buf``
+   * - ``spare_uniform_1``
+     - ``clk``
+     - core capture, pending
+     - 1 ``mux2``, 1 ``inv``, 1 ``buf``
+   * - ``spare_scheduler_3``
+     - ``clk``
+     - active bit
+     - 1 ``mux2``, 1 ``buf``
+
+The core's scan chains stand in columns across the die and must stay within one flop of each other, so the capture and pending flops join chain 0 from the west column's cluster and the active bit joins chain 3, and the ``pclk`` flops join chain 7. After the change 373 spares remain: 30 ``a21oi``, 30 ``a22oi``, 27 ``buf``, 58 ``inv``, 27 ``mux2``, 58 ``nand2``, 59 ``nor2``, 29 ``o21ai`` and 55 flops, with every ``line_control`` cluster untouched. ``make eco-spares`` and the floorplan check take the used spares from the patch file and hold the others as above.
+
 Sizing
 ------
 
