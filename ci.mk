@@ -13,7 +13,8 @@ ifneq ($(MODEL_TESTS),)
 endif
 	@$(CI_STEP) function signoff run signoff/mci.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	@$(CI_STEP) mutant-list $(MAKE) mutant-list test-mutant-list SIGNOFF_OUT=$(CI_OUT)/function
-	@$(CI_STEP) eco-bench $(MAKE) eco-bench
+# The mutants of the ECO's lines take another ten minutes and run in make signoff.
+	@$(CI_STEP) eco-bench $(MAKE) eco-bench ECO_MUTANTS=
 	@$(CI_STEP) place $(MAKE) place
 	@$(CI_STEP) equivalence $(MAKE) equivalence
 	@$(CI_STEP) early signoff run signoff/mci.toml --early $(BUILD)/detail_place.def --out $(CI_OUT)/early

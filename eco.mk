@@ -188,7 +188,7 @@ eco-own-checks: eco-nets eco-scan-flush eco-reset-x eco-reset-x-netlist eco-spar
 	$(ECO_POST_MAKE) clock-report clock-ports signoff-clock-drop reset-timing read-registers
 
 eco-post: eco-own-checks
-	$(MAKE) mutant-list
+	$(MAKE) mutant-list eco-bench
 	$(ECO_POST_MAKE) slew-report power-ratio-final path-groups handoff-figures views test-compare-views
 
 # PICTURE

@@ -7,7 +7,7 @@ ECO_MUTANTS = tests/cases/eco_mutants
 .PHONY: eco-bench test-eco-bench
 
 eco-bench: eco-sources
-	python3 scripts/eco_bench.py --eco $(ECO_SRC) --expected $(ECO_BENCH_EXPECTED) --mutants $(ECO_MUTANTS) \
+	python3 scripts/eco_bench.py --eco $(ECO_SRC) --expected $(ECO_BENCH_EXPECTED) $(if $(ECO_MUTANTS),--mutants $(ECO_MUTANTS)) \
 	  --out $(ECO_BENCH_OUT)
 
 test-eco-bench: eco-sources
