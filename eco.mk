@@ -43,7 +43,7 @@ ECO_BASE_SHA256 = d2f6d0d4f1cff8d3
 
 eco-base: $(ECO_BUILD)/base.txt
 
-$(ECO_BUILD)/base.txt: $(BUILD)/final/mci.def
+$(ECO_BUILD)/base.txt: $(BUILD)/final/mci.def $(BUILD)/final/mci.gds
 	@mkdir -p $(ECO_BUILD)
 	@hash=$$(sha256sum $< | cut -c1-16); if [ "$$hash" != "$(ECO_BASE_SHA256)" ]; then \
 	  echo "eco: $< has sha256 $$hash..., not release 1.2's $(ECO_BASE_SHA256)" >&2; exit 1; fi
