@@ -91,7 +91,7 @@ test-eco-patch: $(ECO_BUILD)/base.txt
 # (the flow's own extraction of both layouts), and the worst paths through the used spares, for each mode at
 # each corner on the parasitics that sign-off extracted from the ECO layout. The clock arrivals of both layouts
 # come from the flow's own extraction, so that one engine gives the difference.
-ECO_SIGNOFF_OUT ?= build/signoff-eco
+ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
 ECO_NETS_OUT = $(ECO_BUILD)/nets
 ECO_NETS_RUNS = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(ECO_NETS_OUT)/$(mode)_$(corner).tsv))
 eco_nets_corner = $(word 2,$(subst _, ,$(notdir $(basename $(1)))))

@@ -3,6 +3,26 @@ Integration notes
 
 ``mci`` is delivered as a hard macro of 2908.8 x 1818.0 um. These notes give what the chip needs to place, power, clock and test it. The behaviour at the pins is in the interface note, the design behind it in the plan.
 
+Release 1.3 changes the block in the metal and via layers alone, on the base layers of release 1.2. The die, the pins and their order, the supply taps and every cell's place are those of release 1.2 (sign-off's frozen check, run r16), so a chip floorplanned with release 1.2 takes release 1.3 in the same place. What software sees is one new field:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bit
+     - Field
+     - Access
+     - Reset
+     - Use
+   * - ``CONFIDENCE`` (0x00C)
+     - 8
+     - ``FORCE_BLEND``
+     - RW
+     - 0
+     - a shadow like the register's other fields, in effect from the accepted frame start after ``CONTROL.COMMIT``; while it is in effect every output pixel is the phase-weighted blend of the co-located pixels (interface note, section Forced blend)
+
+Firmware that writes ``CONFIDENCE`` with bit 8 set under release 1.2 must clear it, since release 1.2 ignored the bit. The views of release 1.3 are written from the ECO's layout into ``build/eco/views/`` by ``make signoff``, which runs ``make views`` on it.
+
 Views
 -----
 
