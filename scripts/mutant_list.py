@@ -107,8 +107,12 @@ def compare(mutants, path):
         old, new = before.get(number), now.get(number)
         if not old or not new:
             changes.append(f"{number}: {'new' if new else 'no longer drawn'}: {(new or old)['change']}")
-        elif (old["file"], old["line"], old["change"]) != (new["file"], new["line"], new["change"]):
+        # An ECO's RTL is a patched copy in another folder, so files are matched by name. A line moved by the
+        # patch is listed apart from a different draw.
+        elif (Path(old["file"]).name, old["change"]) != (Path(new["file"]).name, new["change"]):
             changes.append(f"{number}: drawn differently: was {old['change']}")
+        elif old["line"] != new["line"]:
+            changes.append(f"{number}: same mutant, line {old['line']} before, {new['line']} now: {new['change']}")
         elif old["verdict"] != new["verdict"]:
             changes.append(f"{number}: {old['verdict']} before, {new['verdict']} now: {new['change']}")
         elif old["run"] != new["run"]:
