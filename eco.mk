@@ -69,6 +69,17 @@ $(ECO_BUILD)/final/mci.gds: $(ECO_BUILD)/final/mci.def scripts/write_gds.py
 	@tail -n 1 $(ECO_BUILD)/logs/gds.log
 include tools/eco_equivalence.mk
 
+# REROUTED NETS
+# Every net whose routing differs from release 1.2's, against the nets that the patch stage freed.
+.PHONY: eco-rerouted
+
+eco-rerouted: $(ECO_BUILD)/rerouted.txt
+
+$(ECO_BUILD)/rerouted.txt: $(ECO_BUILD)/final/mci.def $(BUILD)/final/mci.def scripts/rerouted_nets.py
+	python3 scripts/rerouted_nets.py $(BUILD)/final/mci.def $< --freed $(ECO_BUILD)/eco_patch_nets.txt > $@.part
+	@mv $@.part $@
+	@cut -c1-160 $@
+
 # SCAN
 # The spare flops join chains in the metal layers, so the chain table is traced again from the ECO's netlist.
 .PHONY: eco-scan-flush test-eco-patch test-scan-chains
@@ -184,7 +195,7 @@ eco-reset-x-netlist: $(ECO_BUILD)/final/mci.def
 test-reset-x-netlist: $(ECO_BUILD)/final/mci.def
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" FOUR_STATE_NETLIST_OPTIONS="$(FOUR_STATE_NETLIST_OPTIONS)" bash tests/test_reset_x_netlist.sh $(ECO_BUILD)/final/mci.v build/tests/reset_x_netlist
 
-eco-own-checks: eco-nets eco-scan-flush eco-reset-x eco-reset-x-netlist eco-spares eco-floorplan eco-masks
+eco-own-checks: eco-rerouted eco-nets eco-scan-flush eco-reset-x eco-reset-x-netlist eco-spares eco-floorplan eco-masks
 	$(ECO_POST_MAKE) clock-report clock-ports signoff-clock-drop reset-timing read-registers
 
 eco-post: eco-own-checks

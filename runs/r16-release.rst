@@ -90,7 +90,7 @@ Three trials of the patch preceded it, each judged by sign-off's electrical, sla
 The stage
 ---------
 
-``flow/eco_patch.tcl`` reads the 1.2 final database, checks every line of the patch file before any connection changes, and stops on a line that is not ``net``, ``use`` or ``reconnect`` (a cell move among them), on a ``use`` of a cell that is not a spare, on a pin the cell does not have and on a spare whose pins are not all given (``make test-eco-patch``, 4 cases, each seen to stop). It then lifts dont_touch from the nets it changes, connects the spares, moves five input pins, frees the wires of the 47 nets it touched, and routes them with incremental global routing and detailed routing. The router reported no violation and no antenna. Against the 1.2 DEF, 18 nets are new, 29 existing nets changed their connections (the tie nets of the used spares among them), and of the existing nets' routing 30 changed: the 29 that the patch touched and one that it did not, ``_20606_``, which the router moved. Sign-off's frozen check counts 48 nets rerouted.
+``flow/eco_patch.tcl`` reads the 1.2 final database, checks every line of the patch file before any connection changes, and stops on a line that is not ``net``, ``use`` or ``reconnect`` (a cell move among them), on a ``use`` of a cell that is not a spare, on a pin the cell does not have and on a spare whose pins are not all given (``make test-eco-patch``, 4 cases, each seen to stop). It then lifts dont_touch from the nets it changes, connects the spares, moves five input pins, frees the wires of the 47 nets it touched, and routes them with incremental global routing and detailed routing. The router reported no violation and no antenna. Against the 1.2 DEF, 18 nets are new, 29 existing nets changed their connections (the tie nets of the used spares among them), and of the existing nets' routing 30 changed: the 29 that the patch touched and one that it did not, ``_20606_``, which the router moved (``make eco-rerouted``, which stops on a run without a list of freed nets or a DEF without nets). Sign-off's frozen check counts 48 nets rerouted.
 
 ``make eco-base`` refuses any start whose DEF is not release 1.2's (seen with a wrong hash: "build/flow/final/mci.def has sha256 d2f6d0d4f1cff8d3..., not release 1.2's 0123456789abcdef").
 
