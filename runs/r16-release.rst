@@ -26,8 +26,8 @@ Wall time
      - 85 min 21 s, to 05:59:10
    * - Own checks and hand-off steps (``make eco-post``)
      - ECO_POST_TIME
-   * - ``signoff run --release``
-     - RELEASE_TIME
+   * - ``signoff run --release``, after ``make all eco-all`` (3 min 8 s)
+     - 49 min 49 s, to 06:55:06 (routing, the last, ended at 2,986 s)
 
 Verdicts
 --------
@@ -35,9 +35,9 @@ Verdicts
 .. code-block:: text
 
    make signoff:     SIGNOFF PASS mci_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-   --release:        RELEASE_VERDICT
+   --release:        SIGNOFF PASS mci_eco: 31 passed; not applicable: rebuilt, levels, faults
 
-The check lines and notes of the recorded run are in ``runs/excerpts/r16-signoff.txt``.
+The check lines and notes of both runs are in ``runs/excerpts/r16-signoff.txt``. The ``--release`` run's lock check passed, its record check compared the run's figures with the committed ``runs/signoff.csv`` and passed 22 of 22, its DRC left out the kit's extra rules, as it does for releases of over 10,000 cells, and its mutants had the same three survivors.
 
 Notes that leave something out
 ------------------------------
@@ -228,7 +228,46 @@ Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged. Of the touched 
 Own checks
 ----------
 
-OWN_CHECKS
+The own checks ran on the ECO layout and the recorded run's results, as on any release. Each passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make eco-nets``
+     - 37 nets and 17 spares, no slew, fanout or slack failure (above)
+   * - ``make eco-masks``
+     - no base layer differs, eight masks (above)
+   * - ``make eco-spares``, ``make eco-floorplan``
+     - 17 spares used as the patch file says, 373 spares and 180 ties tied, open and fixed; chains 1002 and 1003 flops in ``clk``, 5 used spare flops on chains
+   * - ``make eco-scan-flush``
+     - the traced table (chains 0, 3 and 7 longer by 2, 1 and 2 flops) flushes, and a table one flop short fails
+   * - ``make eco-reset-x``, ``make eco-reset-x-netlist``
+     - no unknown output in 2,921 cycles after reset, on the patched RTL and on the ECO netlist
+   * - ``make clock-report``
+     - ``clk`` 0.331 ns over 7,031 sinks, 2.00 to 2.33 ns; ``pclk`` 0.091 ns over 268 sinks
+   * - ``make clock-ports``
+     - roots 10.1 and 12.9 um from the pins, 0.018 and 0.019 pF at the slow corner
+   * - ``make signoff-clock-drop``
+     - 2,906 clock cells, worst 0.226% per rail (0.398% both)
+   * - ``make reset-timing``
+     - +2.52 ns from ``rst_n``, +6.71 ns from ``presetn``, +2.18 ns into the outputs
+   * - ``make read-registers``
+     - 880 read registers, worst 26.8 um from its pin, 22 over 20 um, no cell between
+   * - ``make slew-report``
+     - data 0.486 ns, clock 0.266 / 0.218 / 0.182 ns at the slow / typical / fast corner, no pin over its limit in either mode; request path +4.12 ns
+   * - ``make path-groups``
+     - the worst path of each group at the slow and fast corners (50 rows), worst slacks equal to sign-off's within 1 fs
+   * - ``make power-ratio-final``
+     - 1.372 (83.0 / 60.5 mW)
+   * - ``make eco-bench``
+     - 19 of 19, the seven mutants of the changed lines caught
+   * - ``make mutant-list``
+     - 54 mutants, survivors 7, 24, 108; against release 1.2's list, 2 moved by lines and 7 control mutants renumbered around one new mutant
+   * - ``make eco-rerouted``
+     - 30 nets rerouted, one of them (``_20606_``) not freed by the stage; run on a second build of the same DEFs
+HANDOFF_VIEWS
 
 Function
 --------
