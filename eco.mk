@@ -177,8 +177,8 @@ eco-function: $(ECO_SRC)/design.json
 # ECO RELEASE
 # The own checks and hand-off steps of a release run on the ECO layout as on the flow's: a second make reads
 # the ECO's build folder as its own, with the ECO's final layout taken as it stands.
-ECO_POST_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD)/unused -o $(ECO_BUILD)/final/mci.def \
-  -o $(ECO_BUILD)/final/mci.gds
+ECO_POST_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO_BUILD=$(ECO_BUILD)/unused HANDOFF_CONFIG=signoff/mci_eco.toml \
+  -o $(ECO_BUILD)/final/mci.def -o $(ECO_BUILD)/final/mci.gds
 
 .PHONY: eco-all eco-reset-x eco-reset-x-netlist test-reset-x-netlist eco-own-checks eco-post
 

@@ -14,6 +14,8 @@ HANDOFF_CELL_LIBRARY_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 HANDOFF_MACRO_LIBRARY_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 # The specification's 2% of 1.2 V for the chip's drop
 HANDOFF_CHIP_DROP_MV = 24
+# The sign-off configuration whose port budgets the figures give
+HANDOFF_CONFIG ?= signoff/mci.toml
 # OpenROAD solves the workload's drop on the DEF. On the layout tool's database the virus gave 10% less power
 # and twice sign-off's drop.
 HANDOFF_IR_TOOL = openroad -exit -no_init
@@ -27,7 +29,7 @@ handoff-figures: $(HANDOFF_SESSIONS) $(HANDOFF_IR) scripts/handoff_figures.py sc
 	@test -n "$(HANDOFF_RUN)" || { echo "handoff figures: name the run, HANDOFF_RUN=rNN" >&2; exit 2; }
 	python3 scripts/handoff_figures.py --run $(HANDOFF_RUN) --def $(BUILD)/final/mci.def --signoff $(HANDOFF_SIGNOFF) \
 	  --timing $(HANDOFF)/timing --virus $(HANDOFF)/ir/virus --workload $(HANDOFF)/ir/workload \
-	  --limits signoff/mci.limits.toml --config signoff/mci.toml \
+	  --limits signoff/mci.limits.toml --config $(HANDOFF_CONFIG) \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  --liberty $(HANDOFF_CELL_LIBRARY_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib --fill-script flow/detail_route.tcl \
 	  --chip-drop-mv $(HANDOFF_CHIP_DROP_MV) --out $(HANDOFF_DOC)

@@ -351,8 +351,10 @@ def generate(arguments):
             report = json.load(handle)
         except json.JSONDecodeError as error:
             raise FigureError(f"{report_path}: {error}")
-    hashes = [value for name, value in report.get("inputs", {}).items() if name.endswith(".def")]
-    if hashes != [digest]:
+    # An ECO's run also reads its frozen start, so the layout is found by its own path among the inputs.
+    inputs = report.get("inputs", {})
+    hashes = [value for name, value in inputs.items() if name.endswith(".def")]
+    if inputs.get(os.path.normpath(arguments.def_path), hashes[0] if len(hashes) == 1 else None) != digest:
         raise FigureError(f"{report_path} is not sign-off's run on {arguments.def_path}")
     figures = report.get("figures")
     if not figures:
