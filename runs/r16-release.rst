@@ -24,8 +24,8 @@ Wall time
      - 59 s
    * - ``signoff run --record`` (the last check, DRC, ended 5,118 s after the start)
      - 85 min 21 s, to 05:59:10
-   * - Own checks and hand-off steps (``make eco-post``)
-     - ECO_POST_TIME
+   * - Own checks and hand-off steps (``make eco-post`` from 06:02, stopped at 06:15 and run on as four make calls side by side: own checks and the mutant list, the ECO bench, slews and worst paths, virus ratio with the hand-off figures and views)
+     - to 07:30 (the final netlist's simulation build 20 min, the hand-off figures' drop analyses 24 min)
    * - ``signoff run --release``, after ``make all eco-all`` (3 min 8 s)
      - 49 min 49 s, to 06:55:06 (routing, the last, ended at 2,986 s)
 
@@ -267,7 +267,8 @@ The own checks ran on the ECO layout and the recorded run's results, as on any r
      - 54 mutants, survivors 7, 24, 108; against release 1.2's list, 2 moved by lines and 7 control mutants renumbered around one new mutant
    * - ``make eco-rerouted``
      - 30 nets rerouted, one of them (``_20606_``) not freed by the stage; run on a second build of the same DEFs
-HANDOFF_VIEWS
+
+``make handoff-figures`` wrote ``doc/handoff.rst`` from this run. Its first try stopped, because it looked for exactly one DEF among sign-off's inputs and an ECO's run reads two; it now finds the layout by its path. The clock insertion is that of release 1.2 to the picosecond at ``clk``'s mean, with 7,015 and 268 registers. ``make views`` wrote the views of the ECO layout: the read-back passed 19 of 19, and every port arc lay within 30 ps of flat timing (worst 9.9 ps, a hold arc at ``pwdata[14]``) and within 100 ps of sign-off (worst 78.5 ps, ``pix_data[12]`` late at the slow corner). The fast view's early clock-to-output reads at most 19.0 ps later than sign-off, as in release 1.2, so the chip's hold margin of 25 ps stands. ``make test-compare-views`` passed 11 of 12 at first: its case of a sign-off run on another layout cleared the hash of ``build/flow/final/mci.def`` only, which is the frozen start in an ECO's run. With the hashes of both DEFs cleared it passed 12 of 12.
 
 Function
 --------

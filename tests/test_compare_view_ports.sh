@@ -114,7 +114,8 @@ run_compare signoff_missing fail "comparison stopped: FileNotFoundError"
 
 # A sign-off run on another layout.
 make_case signoff_other_layout
-sed 's/"build\/flow\/final\/mci.def": "[0-9a-f]*"/"build\/flow\/final\/mci.def": "0000"/' "$signoff/report.json" |
+# Every DEF that the run read loses its hash, since an ECO's run reads its frozen start as well.
+sed 's/\("[^"]*\.def": "\)[0-9a-f]*"/\10000"/g' "$signoff/report.json" |
   replace signoff_other_layout signoff/report.json
 run_compare signoff_other_layout fail "read no file with the sha256"
 
