@@ -150,3 +150,12 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 30 edges
      - 0
      - 846,263
+   * - :doc:`r16-release`
+     - c8919f6
+     - ECO on release 1.2, whole sign-off and ``--release``, PASS
+     - +1.032
+     - 0
+     - +0.079
+     - 30 edges
+     - 0
+     - 846,263
