@@ -6,7 +6,7 @@ Release 1.3 of ``mci`` adds ``CONFIDENCE.FORCE_BLEND`` (bit 8) as a change in th
 How the run was made
 --------------------
 
-Commit 41fe974 was cloned into a new folder beside the project, with ``build`` a link to an empty cache folder, and ``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=r16`` ran there from 04:30:09 UTC on 2026-12-24. It built release 1.2's layout from the RTL at four threads, checked its final DEF against d2f6d0d4f1cff8d3, applied the patches, synthesized the patched RTL, applied the layout patch, and ran ``signoff run signoff/mci_eco.toml --record``, which gave SIGNOFF PASS. The make step after it stopped at once, because the ECO nets report looked for sign-off's parasitics in a folder of another name. That was mended in c8919f6, the clone was brought to c8919f6 (which changes make files, documents and ``runs/signoff.csv`` only, so the layout stood), and ``make eco-post HANDOFF_RUN=r16`` ran the own checks and hand-off steps on the same build folder.
+Commit 41fe974 was cloned into a new folder beside the project, with ``build`` a link to an empty cache folder, and ``make signoff SIGNOFF_FLAGS=--record HANDOFF_RUN=r16`` ran there from 04:30:09 UTC on 2026-12-24. It built release 1.2's layout from the RTL at four threads, checked its final DEF against d2f6d0d4f1cff8d3, applied the patches, synthesized the patched RTL, applied the layout patch, and ran ``signoff run signoff/mci_eco.toml --record``, which gave SIGNOFF PASS. The make step after it stopped at once, because the ECO nets report looked for sign-off's parasitics in a folder of another name. That was mended in c8919f6, and the clone was brought forward to the later commits of this session, whose changes are make files, the hand-off figures' and two test scripts, documents and ``runs/signoff.csv``, so the layout and sign-off's results stood. The own checks and hand-off steps then ran on the same build folder, and the two that failed on the ECO's two DEF inputs (the hand-off figures and one case of the views' comparison test) were mended and run again there.
 
 The figures that the recorded run wrote into ``runs/signoff.csv`` were committed as c8919f6. ``signoff run signoff/mci_eco.toml --release`` then ran in a second fresh clone of c8919f6, after ``make all eco-all`` there had built the 1.2 layout again (the same DEF, checked against its sha256) and the ECO layout (the same DEF as the first clone, sha256 e0b8aff13fec2339).
 
