@@ -158,7 +158,7 @@ Figures against release 1.2
 ECO nets
 --------
 
-``make eco-nets`` reads the patch's 37 nets (tie nets aside) in the ECO layout with sign-off's parasitics, at both modes and three corners, and fails on a data net over 0.55 ns, a clock net over 0.30 ns, a fanout over 8 or a negative slack through a spare. It passed. The worst slews are at the slow corner, the same in both modes:
+``make eco-nets`` reads the patch's 37 nets (tie nets aside) in the ECO layout with sign-off's parasitics, at both modes and three corners, and fails on a data net over 0.55 ns, a clock net over 0.30 ns, a fanout over 8 or a negative slack through a spare. It passed, and its whole table is in ``runs/excerpts/r16-eco-nets.tsv``. The load a net gained is given in pins driven, before and after. The worst slews are at the slow corner, the same in both modes:
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +199,7 @@ The worst paths through the spares are +5.80 ns setup at the slow corner (``u_li
 Masks
 -----
 
-``make eco-masks`` compares the 1.2 and the ECO GDS layer by layer by a KLayout XOR (165 s). No base layer differs. Eight masks differ:
+``make eco-masks`` compares the 1.2 and the ECO GDS layer by layer by a KLayout XOR (165 s, ``runs/excerpts/r16-masks.txt``). No base layer differs. Eight masks differ:
 
 .. list-table::
    :header-rows: 1
