@@ -289,4 +289,4 @@ What failed or went unchecked
 * Eight masks change. Metal5 and Via4 could perhaps be spared, which was not tried.
 * The design review's EC-6, a commit lost when ``rst_n`` meets its capture, is in release 1.2's base layers. The interface was corrected, no test shows it, and the fix waits for the next base-layer release.
 * The netlist's reset check runs with ``test_mode`` at 0 only.
-* CI took 1,161 s in a fresh clone of 82e2c00 with the ECO bench's mutants, over its aim of 20 minutes by little; CI now leaves those mutants to ``make signoff``.
+* CI took 1,161 s in a fresh clone of 82e2c00 with the ECO bench's mutants, just under its aim of 20 minutes; CI now leaves those mutants to ``make signoff``, and passed 12 of 12 in 1,091 s in a fresh clone of 0a05420, with an empty HOME and a bare environment. The commits after 0a05420 change documents and run records only.
