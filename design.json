@@ -75,7 +75,9 @@
       "+test=both_resets",
       "+test=lead",
       "+test=framing",
-      "+test=apb"
+      "+test=apb",
+      "+test=force_blend",
+      "+test=force_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -27,7 +27,8 @@ CASES = {
 def config_of(phase, lines, confidence, pattern, fill):
     return m.Config(phase=phase, frame_lines=lines, error_shift=confidence & 7, spread_shift=(confidence >> 4) & 7,
                     pattern_enable=pattern & 1, pattern_ratio=(pattern >> 4) & 3,
-                    pattern_activity=(pattern >> 16) & 0xFFF, fill_y=fill & 0xFF, fill_c=fill >> 8)
+                    pattern_activity=(pattern >> 16) & 0xFFF, fill_y=fill & 0xFF, fill_c=fill >> 8,
+                    force_blend=(confidence >> 8) & 1)
 
 
 def run(case, period_count, refill_start):

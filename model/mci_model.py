@@ -24,6 +24,7 @@ class Config:
     pattern_activity: int = 256
     fill_y: int = 0x10
     fill_c: int = 0x80
+    force_blend: int = 0
 
 
 def block_rows(frame_lines):
@@ -364,7 +365,7 @@ def compute_line(frames, vectors, config, rows, blocks, y, start=0, period_count
             cost = match_sum[x] + (block_vectors[x >> 3][2] >> 4)
             c1w = 16 - min(16, cost >> config.error_shift)
             weight = max(0, c1w - min(16, spreads[x >> 3] >> config.spread_shift))
-            if fires[x]:
+            if fires[x] or config.force_blend:
                 weight = 0
         yout = (weight * ymc + (16 - weight) * yb + 8) >> 4
         cout = (weight * cmc + (16 - weight) * cb + 8) >> 4

@@ -86,6 +86,26 @@ def test_missing_rows_take_the_fill_value():
     assert only_next.pixels == frames[1][4]
 
 
+def test_force_blend_gives_the_colocated_blend_everywhere():
+    frames = [s.frame_rows(s.SCENE_NATURAL, 5, f, LINES, 6, 2) for f in (0, 1)]
+    vectors = s.vector_rows(s.VECTORS_NATURAL, 5, LINES, 21, 6, 2)
+    free = m.Config(phase=21, frame_lines=LINES, error_shift=5)
+    forced = m.Config(phase=21, frame_lines=LINES, error_shift=5, force_blend=1)
+    blend = line(frames, flat_vectors(0), free, 7)
+    assert line(frames, vectors, free, 7).pixels != blend.pixels
+    for y in (0, 7, 12):
+        unforced = line(frames, vectors, free, y)
+        result = line(frames, vectors, forced, y)
+        assert result.pixels == line(frames, flat_vectors(0), free, y).pixels
+        assert result.fallback == unforced.fallback
+
+    # Rows missing: FILL, counted as before
+    rows = [set(), set()]
+    result = m.compute_line(frames, vectors, forced, rows, set(range(m.block_rows(LINES))), 4)
+    assert set(result.pixels) == {0x8010}
+    assert (result.fallback, result.colocated) == (m.FRAME_WIDTH, m.FRAME_WIDTH)
+
+
 def test_preload_timing_and_minimum_lead():
     rows, blocks = m.preload_schedule(100, [], 768)
     assert rows[0][3] == 100 + 1369

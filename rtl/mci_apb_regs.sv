@@ -115,6 +115,7 @@ module mci_apb_regs
       if (confidence_selected) begin
         shadow.error_shift <= pwdata[2:0];
         shadow.spread_shift <= pwdata[6:4];
+        shadow.force_blend <= pwdata[8];
       end
       if (pattern_selected) begin
         shadow.pattern_enable <= pwdata[0];
@@ -166,6 +167,7 @@ module mci_apb_regs
       CONFIDENCE_ADDRESS: begin
         read_value[2:0] = shadow.error_shift;
         read_value[6:4] = shadow.spread_shift;
+        read_value[8] = shadow.force_blend;
       end
       PATTERN_ADDRESS: begin
         read_value[0] = shadow.pattern_enable;

@@ -48,7 +48,7 @@ module mci_confidence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       confidence <= '0;
-    end else if (pattern_fire || unavailable_hold || penalty >= 6'd16) begin
+    end else if (pattern_fire || cfg.force_blend || unavailable_hold || penalty >= 6'd16) begin
       confidence <= '0;
     end else begin
       confidence <= 5'(6'd16 - penalty);

@@ -11,7 +11,9 @@ package mci_pkg;
   localparam int PERIOD_COUNT = 12;           // candidate periods of the pattern detector
 
   // Configuration, as committed over APB
+  // force_blend stands at the top of the word, so that no earlier field changes its bit positions.
   typedef struct packed {
+    logic        force_blend;
     logic [7:0]  fill_c;
     logic [7:0]  fill_y;
     logic [11:0] pattern_activity;
@@ -24,6 +26,7 @@ package mci_pkg;
   } mci_config_t;
 
   localparam mci_config_t CONFIG_RESET = '{
+    force_blend: 1'b0,
     fill_c: 8'h80,
     fill_y: 8'h10,
     pattern_activity: 12'd256,

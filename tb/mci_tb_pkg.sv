@@ -28,6 +28,7 @@ package mci_tb_pkg;
   localparam int VECTORS_PAN = 5;
 
   typedef struct packed {
+    logic        force_blend;
     logic [7:0]  fill_c;
     logic [7:0]  fill_y;
     logic [11:0] pattern_activity;
@@ -40,6 +41,7 @@ package mci_tb_pkg;
   } config_t;
 
   localparam config_t CONFIG_RESET = '{
+    force_blend: 1'b0,
     fill_c: 8'h80,
     fill_y: 8'h10,
     pattern_activity: 12'd256,
