@@ -25,6 +25,8 @@ module mci_cfg_cdc
   logic        startup_busy;
   logic        cfg_req;
   logic        cfg_ack_sync;
+  logic        cfg_ack_seen;
+  logic        cfg_ack_taken;
   logic        transfer_load;
   logic        transfer_clk;
   mci_config_t transfer;
@@ -65,7 +67,7 @@ module mci_cfg_cdc
       cfg_req <= 1'b0;
     end else if (transfer_load) begin
       cfg_req <= 1'b1;
-    end else if (cfg_ack_sync) begin
+    end else if (cfg_ack_taken) begin
       cfg_req <= 1'b0;
     end
   end
@@ -76,6 +78,20 @@ module mci_cfg_cdc
     .async_in (cfg_ack),
     .sync_out (cfg_ack_sync)
   );
+
+  // Acknowledge filter
+  // A core reset at the capture edge cuts the acknowledge to the reset tree's delay, and a pclk edge inside it
+  // would end the transfer. Such a pulse is seen at one pclk edge at most, so the request falls only on an
+  // acknowledge seen at two edges in a row.
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      cfg_ack_seen <= 1'b0;
+    end else begin
+      cfg_ack_seen <= cfg_ack_sync;
+    end
+  end
+
+  assign cfg_ack_taken = cfg_ack_sync & cfg_ack_seen;
 
   // Transfer register
   // No reset clears it, so the core never captures a half-reset configuration after presetn alone.
