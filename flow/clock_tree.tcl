@@ -17,6 +17,28 @@ foreach port {clk pclk} {
   set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax]) / 1000.0}]
   insert_buffer -buffer_cell $clock_root_buffer -net $port -location [list $x $y] \
     -buffer_name ${port}_root -net_name ${port}_root
+
+  # The root takes the legal site nearest its pin and is held there, and legalization moves the cells around it.
+  # Legalized with the rest, it was pushed up to 17 um further from its pin.
+  set root [[lindex [[$block findNet $port] getITerms] 0] getInst]
+  set width [[$root getMaster] getWidth]
+  set target_x [expr {round($x * 1000)}]
+  set target_y [expr {round($y * 1000)}]
+  set best {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set step [[$row getSite] getWidth]
+    set site_x [expr {[$row_box xMin] + round(($target_x - [$row_box xMin]) / double($step)) * $step}]
+    set site_x [expr {min(max($site_x, [$row_box xMin]), [$row_box xMax] - $width)}]
+    set distance [expr {abs($site_x - $target_x) + abs([$row_box yMin] - $target_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $site_x [$row_box yMin] [$row getOrient]]
+    }
+  }
+  lassign $best distance site_x site_y orient
+  $root setOrient $orient
+  $root setLocation $site_x $site_y
+  $root setPlacementStatus FIRM
 }
 detailed_placement
 foreach port {clk pclk} {

@@ -25,16 +25,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-
-# The die is exactly die_aspect wide for each unit of height; the core keeps its margins inside it.
-set a $die_aspect
-set b [expr {-2.0 * ($a * $core_margin_y + $core_margin_x)}]
-set c [expr {4.0 * $core_margin_x * $core_margin_y - $core_area}]
-set die_height [expr {ceil((-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a))}]
-set die_width [expr {$a * $die_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core target %.0f um2, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_area $die_width $die_height]
+set core_area [expr {($die_width - 2 * $core_margin_x) * ($die_height - 2 * $core_margin_y)}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, starting utilization %.1f%%" \
+  $cell_area $macro_area $die_width $die_height [expr {100.0 * $utilization}]]
+if {$utilization > $core_utilization_max} {
+  error "floorplan: starting utilization [format %.3f $utilization] is over $core_utilization_max in the frozen outline"
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -7,8 +7,10 @@ set scan_flop_cell sg13g2_sdfrbp_1
 set clock_gate_cell sg13g2_slgcp_1
 
 # FLOORPLAN
-set die_aspect 1.6
-set core_utilization 0.52
+# The outline was sized for release 1.2's netlist at 52% starting utilization, 1.6:1, and is frozen since.
+set die_width 2908.8
+set die_height 1818.0
+set core_utilization_max 0.53
 # The margins hold the TopMetal2 supply taps clear of the core's straps, on the cells' grid.
 set core_margin_x 10.08
 set core_margin_y 11.34

@@ -260,14 +260,16 @@ class Checker:
     def check_outline(self):
         x1, y1, x2, y2 = self.layout["die"]
         width, height = x2 - x1, y2 - y1
-        aspect = number(self.settings, "die_aspect")
-        self.expect(Fraction(width, height) == aspect,
-                    f"die {self.um(width)} x {self.um(height)} um is exactly {aspect} : 1 "
+        frozen = (number(self.settings, "die_width"), number(self.settings, "die_height"))
+        self.expect((Fraction(width, self.dbu), Fraction(height, self.dbu)) == frozen,
+                    f"die {self.um(width)} x {self.um(height)} um is the frozen {float(frozen[0])} x {float(frozen[1])} um")
+        self.expect(Fraction(width, height) == Fraction("1.6"),
+                    f"die {self.um(width)} x {self.um(height)} um is exactly 1.6 : 1 "
                     f"(ratio {float(Fraction(width, height)):.6f})")
 
     def check_utilization(self):
-        target = number(self.settings, "core_utilization")
-        self.expect(target == Fraction("0.52"), f"starting utilization setting is {float(target):.2f} (0.52 wanted)")
+        target = Fraction("0.52")
+        ceiling = number(self.settings, "core_utilization_max")
         cx1, cy1, cx2, cy2 = self.core(self.start)
         core_area = Fraction((cx2 - cx1) * (cy2 - cy1), self.dbu * self.dbu)
         used = Fraction(0)
@@ -275,9 +277,9 @@ class Checker:
             width, height = self.macros[component["master"]]["size"]
             used += width * height
         utilization = used / core_area
-        self.expect(abs(utilization - target) <= Fraction(1, 200),
+        self.expect(abs(utilization - target) <= Fraction(1, 200) and utilization <= ceiling,
                     f"starting utilization {float(utilization) * 100:.2f}% of a {float(core_area):.0f} um2 core "
-                    f"is within 0.5 points of {float(target) * 100:.0f}%")
+                    f"is within 0.5 points of {float(target) * 100:.0f}% and at most {float(ceiling) * 100:.0f}%")
 
     def check_macros(self):
         boxes = self.macro_boxes(self.layout)
