@@ -208,19 +208,9 @@ $(BUILD)/channel.png: $(BUILD)/final/mci.def flow/picture.tcl
 # sign-off on this machine to end first, so it may run as a background job.
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, as a release does, and HANDOFF_RUN names
 # the run in doc/handoff.rst.
-# make signoff builds release 1.2's layout, applies the ECO of release 1.3 to it and signs off the ECO layout;
-# make signoff-base signs off release 1.2's layout on its own configuration.
 SIGNOFF_FLAGS ?=
 
-signoff: all eco-all
-	@test -n "$(HANDOFF_RUN)" || { echo "signoff: name the run for the hand-off figures, HANDOFF_RUN=rNN" >&2; exit 2; }
-	@mkdir -p build
-	flock build/signoff.lock signoff run signoff/mci_eco.toml $(SIGNOFF_FLAGS) --out build/signoff-full < /dev/null \
-	  > build/signoff-full.log 2>&1; \
-	  status=$$?; tail -n 1 build/signoff-full.log; exit $$status
-	$(MAKE) eco-post
-
-signoff-base: all
+signoff: all
 	@test -n "$(HANDOFF_RUN)" || { echo "signoff: name the run for the hand-off figures, HANDOFF_RUN=rNN" >&2; exit 2; }
 	@mkdir -p build
 	flock build/signoff.lock signoff run signoff/mci.toml $(SIGNOFF_FLAGS) --out build/signoff-full < /dev/null \
@@ -371,4 +361,3 @@ include slew.mk
 include handoff.mk
 include masks.mk
 include eco.mk
-include eco_bench.mk

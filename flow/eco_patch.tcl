@@ -26,6 +26,7 @@ foreach {master_name count} $spare_cells {
 set declared {}
 set uses {}
 set reconnects {}
+set max_layer Metal4
 set file [open $::env(ECO_PATCH)]
 set line_number 0
 while {[gets $file line] >= 0} {
@@ -45,6 +46,12 @@ while {[gets $file line] >= 0} {
     use {
       lappend uses [list $line_number {*}[lrange $words 1 end]]
     }
+    max_layer {
+      if {[llength $words] != 2} {
+        patch_error $line_number "a max_layer line names one routing layer"
+      }
+      set max_layer [lindex $words 1]
+    }
     reconnect {
       if {[llength $words] != 4} {
         patch_error $line_number "a reconnect line names an instance, a pin and a net"
@@ -52,12 +59,28 @@ while {[gets $file line] >= 0} {
       lappend reconnects [list $line_number {*}[lrange $words 1 end]]
     }
     default {
-      patch_error $line_number "'[lindex $words 0]' is no patch line: only net, use and reconnect lines are allowed,\
-        because a metal-only change moves, adds, removes and resizes no cell"
+      patch_error $line_number "'[lindex $words 0]' is no patch line: only net, use, reconnect and max_layer lines are\
+        allowed, because a metal-only change moves, adds, removes and resizes no cell"
     }
   }
 }
 close $file
+
+# LAYER CEILING
+# The patched nets route no higher than Metal4 unless the patch names another layer, so that a change orders
+# the masks of the lower layers only.
+set tech [ord::get_db_tech]
+set bottom_level [[$tech findLayer $signal_layer_bottom] getRoutingLevel]
+set top_level [[$tech findLayer $signal_layer_top] getRoutingLevel]
+set ceiling [$tech findLayer $max_layer]
+if {$ceiling eq "NULL" || [$ceiling getType] ne "ROUTING"} {
+  error "eco patch: max_layer $max_layer is no routing layer"
+}
+set ceiling_level [$ceiling getRoutingLevel]
+if {$ceiling_level < $bottom_level || $ceiling_level > $top_level} {
+  error "eco patch: max_layer $max_layer lies outside the signal layers $signal_layer_bottom to $signal_layer_top"
+}
+puts "eco patch: nets route from $signal_layer_bottom to $max_layer"
 
 proc find_net {line_number name} {
   global block declared
@@ -245,9 +268,9 @@ puts $file [join [lsort $rerouted] \n]
 close $file
 puts "eco patch: [llength $used_spares] spares used, [llength $reconnects] pins moved, [llength $rerouted] nets rerouted"
 
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $signal_layer_bottom-$signal_layer_top
+set_routing_layers -signal $signal_layer_bottom-$max_layer -clock $signal_layer_bottom-$max_layer
 global_route -end_incremental
-detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
+detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $max_layer \
   -output_drc $::env(FLOW_OUT)/eco_patch_drc.rpt
 
 foreach net [lsort -unique $held] {

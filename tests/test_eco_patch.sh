@@ -1,6 +1,6 @@
 #!/bin/sh
 # The ECO stage must stop, before any connection changes, on a patch line that names a non-spare cell, a cell
-# move or a pin the cell does not have.
+# move, a pin the cell does not have, a spare pin left without a net, or a layer ceiling outside the signal layers.
 set -u
 database=${1:-build/flow/final/mci.odb}
 out=${2:-build/tests/eco_patch}
@@ -22,11 +22,12 @@ expect_stop() {
   fi
 }
 
-mkdir -p "$out/eco_bad_not_spare" "$out/eco_bad_move" "$out/eco_bad_pin" "$out/eco_bad_missing_pin"
+mkdir -p "$out/eco_bad_not_spare" "$out/eco_bad_move" "$out/eco_bad_pin" "$out/eco_bad_missing_pin" "$out/eco_bad_layer"
 expect_stop eco_bad_not_spare "is no spare cell"
 expect_stop eco_bad_move "'move' is no patch line"
 expect_stop eco_bad_pin "has no pin C"
 expect_stop eco_bad_missing_pin "pin B has no net"
+expect_stop eco_bad_layer "lies outside the signal layers"
 
 echo "eco patch: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
