@@ -361,3 +361,4 @@ include slew.mk
 include handoff.mk
 include masks.mk
 include eco.mk
+include cdc.mk

@@ -1,0 +1,8 @@
+# TIMED CLOCK CROSSING
+# The configuration transfer against the reset tree's delays, on the RTL and on the block without its filter
+CDC_TIMED_OUT ?= build/cdc_timed
+
+.PHONY: cdc-timed
+
+cdc-timed:
+	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash tests/test_cdc_timed.sh $(CDC_TIMED_OUT)
