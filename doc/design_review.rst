@@ -283,3 +283,82 @@ The first five cases come from the earlier review of the plan. Our own cases fol
      - serious
      - ``make eco-reset-x-netlist`` runs the same four-state reset check on the ECO netlist with the kit's cell models, from an unknown state, with ``test_mode`` at 0. It was seen to fail on a copy whose ``pready`` register had its D input cut. A reset on the wrong net gives no unknown output, so it is not caught there. The bench runs on the final netlist in sign-off's gate-level simulation, which is where ``+test=force_reset`` exercises the layout's reset wiring for EC-1. The check with ``test_mode`` at 1 was not written.
      - ``make eco-reset-x-netlist``, ``make test-reset-x-netlist``, sign-off's gate-level simulation of ``+test=force_reset``
+
+Review of the acknowledge filter
+--------------------------------
+
+Release 1.4 fixes EC-6 with an acknowledge filter in ``mci_cfg_cdc``: ``cfg_req`` falls only when ``cfg_ack_sync`` is high at two successive ``pclk`` edges (``cfg_ack_seen``, one flop reset by ``presetn``). Before the RTL changed, the fix went to a reading by one who had no part in it, with the requirements, the interface, the plan's section Clocks, resets and modes with the proposed fix, the transfer block's RTL with its synchronizer, reset synchronizer and clock gate wrappers, and the reset-tree figures of the release 1.2 layout (capture edge to ``cfg_ack`` cleared: 1.93 to 2.23 ns slow, 0.80 to 0.92 ns fast). The design review, the bench, the model and the core RTL were not part of that reading. The cases were worked through the RTL and run in a timed bench of the transfer block alone, written for the reading and not kept in the tree. Second-stage metastability, the status copy during a held reset, the upper bound of ``BUSY`` and scan were reasoned through only. No gate-level simulation and no timing of a 1.4 layout were part of it.
+
+In the table, k is the number of ``clk`` edges from the capture edge E to the edge that samples ``rst_n`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T-1
+     - k = 0 with a ``pclk`` edge inside the 0.6 to 1.8 ns acknowledge (EC-6). Release 1.3 ends the transfer on the runt and, with a reset of three cycles or more, drops the commit.
+     - serious
+     - Fixed by the filter. The request stays high and the core captures it again after the release.
+     - ``make cdc-timed``, which fails on release 1.3's block (below) and passes on the fix
+   * - T-2
+     - k = 1 or 2. The pending configuration loads and the reset clears it, while the acknowledge lasts about 10 or 19 ns. Release 1.3 ends the transfer on it and drops the commit.
+     - minor
+     - Fixed by the filter, since both pulses are shorter than a ``pclk`` period. At k = 2 the margin is about 0.8 ns at the slow corner and less with clock skew between the reset synchronizer and ``cfg_ack``. Where the filter does end the transfer, the case is that of T-3.
+     - ``make cdc-timed`` over every reset cycle of a transfer
+   * - T-3
+     - k of 3 or more, before the frame start that applies the commit. The acknowledge is seen at two edges, the transfer ends, and the core reset clears the pending commit. ``BUSY`` can still read 1 when the reset comes. ``CONFIGURED`` reads 0 afterwards, but it also reads 0 while a commit waits for its frame start, and its copy is stale during the reset.
+     - serious
+     - Open. No filter can close this window, which lasts until the next accepted frame start. The outcome that the requirements ask for needs a status bit that reports the drop exactly: a ``pclk``-side synchronizer on the core's own reset (low for at least three ``clk`` cycles, so a ``pclk`` edge always sees it) that sets a sticky bit once a transfer has ended, cleared by the next ``COMMIT``, with ``BUSY`` held one cycle longer so that the bit is set before ``BUSY`` falls. It was not built in this release. The interface states the case and the rule for software.
+     - ``make cdc-timed`` classifies these trials as taken before the reset. The whole-block bench's reset runs do not reach every offset up to the frame start.
+   * - T-4
+     - The runt is taken by a first stage that settles late.
+     - none
+     - ``cfg_ack_sync`` is then high for one cycle at most, when ``cfg_ack_seen`` is still 0. Release 1.3 ends the transfer on it.
+     - ``make cdc-timed`` for the first stage; the second stage reasoned only
+   * - T-5
+     - A runt seen at one edge, then the real acknowledge.
+     - none
+     - The real acknowledge rises at least 52 ns after the capture edge, so at least two edges see the acknowledge low in between.
+     - ``make cdc-timed``
+   * - T-6
+     - ``presetn`` alone in each cycle of a transfer, and both resets together.
+     - none
+     - Both releases behave as the ``presetn`` and Both rows of the interface allow. The new flop's reset is ``presetn``.
+     - The bench's ``presetn`` and ``both_resets`` runs
+   * - T-7
+     - The first cycles after each reset. A request still high is captured at R + 4, and a commit written in the first cycle that ``BUSY`` reads 0 takes effect.
+     - minor
+     - ``BUSY`` stays 1 for as long as ``rst_n`` is held with a commit in transfer, which the interface did not say. It does now.
+     - The bench's ``reset`` and ``force_reset`` runs
+   * - T-8
+     - The status transfer from ``clk`` to ``pclk`` with an acknowledge cut by ``rst_n`` or ``presetn``.
+     - minor
+     - A cut acknowledge loads a snapshot that is valid and held stable by the status hold, so the status side needs no filter. During a held core reset and for about ten ``clk`` and three ``pclk`` cycles after it, the copy shows values from before the reset, which the interface now states.
+     - Reasoned. The timed bench does not cover the status transfer, and a variant without the status hold survived the reading's bench (the next row).
+   * - T-9
+     - A copy of the transfer block without the status hold after a core reset passed the reading's bench.
+     - minor
+     - Not a fault of the fix. The hold needs a timed test of the status transfer, which was not written.
+     - Open, listed in the README
+   * - T-10
+     - ``BUSY`` lasts 6 to 8 ``pclk`` cycles per commit with the fix, against 5 to 7 before, and up to 10 with a synchronizer that settles late. A single commit gains 0, 1 or 2 cycles depending on the clock phase.
+     - minor
+     - The interface gives the range.
+     - ``make cdc-timed`` bounds ``BUSY``
+   * - T-11
+     - Scan: the new flop is an ordinary scan flop in the ``pclk`` chain, and no chain ends on it.
+     - none
+     - None needed.
+     - The floorplan check and the scan flush of the next sign-off run
+   * - T-12
+     - Found by the timed test, in both releases: with a two-cycle core reset after a capture that had already ended the transfer, the core can leave reset while ``cfg_req`` is still high, capture the same commit again after ``BUSY`` has fallen, and raise ``BUSY`` again briefly. The values are right in every trial, but a new commit written in that gap could change the transfer register while the core captures it.
+     - serious
+     - Open. The ``COMMIT`` refusal rests on ``BUSY``, which does not cover the core's second capture. The fix belongs with T-3's, in the same release.
+     - ``make cdc-timed`` reports these trials as open (2,202 on the fix). An RTL run cannot show a torn capture.
+
+The timed test (``tests/cdc/mci_cfg_cdc_timed_tb.sv``, ``make cdc-timed``) models the core reset through the release 1.2 layout's reset-tree delays at the slow and fast corners, minimum and maximum, sweeps the ``pclk`` phase in 0.01 ns steps and moves the reset edge over every cycle of a transfer, held for two and for six cycles. On release 1.3's transfer block it ends with ``cdc-timed: 119192 trials, 948 failed in 12 classes, 2352 open``, the first lines being ``FAIL slow max, commit lost, reset cycle 0, hold 6 cycles, phase 0.01 to 1.83 ns, 183 trials`` and ``FAIL slow max, runt acknowledge ended the transfer, reset cycle 0, hold 2 cycles, phase 0.01 to 1.83 ns, 183 trials``. On the fix it ends with ``134708 trials, 0 failed in 0 classes, 2202 open``. Of nine mutants of the changed lines (``make cdc-timed-mutants``), eight are caught and one, the filter flop's reset value, is equivalent, because ``presetn`` also clears the synchronizer. A filter fed from ``cfg_ack`` without its synchronizer would pass the test, since zero-delay flops have no metastability, and only the crossing check would see it.
