@@ -67,8 +67,8 @@ while {[gets $file line] >= 0} {
 close $file
 
 # LAYER CEILING
-# The patched nets route no higher than Metal4 unless the patch names another layer, so that a change orders
-# the masks of the lower layers only.
+# The patched nets are meant to route no higher than Metal4 unless the patch names another layer, so that a
+# change orders the masks of the lower layers only.
 set tech [ord::get_db_tech]
 set bottom_level [[$tech findLayer $signal_layer_bottom] getRoutingLevel]
 set top_level [[$tech findLayer $signal_layer_top] getRoutingLevel]
@@ -268,9 +268,12 @@ puts $file [join [lsort $rerouted] \n]
 close $file
 puts "eco patch: [llength $used_spares] spares used, [llength $reconnects] pins moved, [llength $rerouted] nets rerouted"
 
+# The ceiling binds the global route of the freed nets only. Held to the ceiling, the detailed router ended its
+# first passes with over 2,000 shorts against the base layout's wires, and with the full range it still put a
+# freed net on Metal5 (run r17), so the mask comparison must confirm each patch's layers.
 set_routing_layers -signal $signal_layer_bottom-$max_layer -clock $signal_layer_bottom-$max_layer
 global_route -end_incremental
-detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $max_layer \
+detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
   -output_drc $::env(FLOW_OUT)/eco_patch_drc.rpt
 
 foreach net [lsort -unique $held] {
