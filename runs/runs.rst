@@ -159,3 +159,12 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 30 edges
      - 0
      - 846,263
+   * - :doc:`r17-release`
+     - 6cd52bb (flow files)
+     - release 1.4 trial layout, sign-off slack and electrical only, not signed off
+     - +1.153
+     - 0
+     - +0.094
+     - 24 edges
+     - not run (router 0)
+     - not measured
