@@ -24,7 +24,8 @@ else
   failed=$((failed + 1))
   echo "check_floorplan ended with status $status on a wrong floorplan, not 1"
 fi
-expect "FAIL  die 1500 x 1000 um is exactly 8/5 : 1"
+expect "FAIL  die 1500 x 1000 um is the frozen 2908.8 x 1818.0 um"
+expect "FAIL  die 1500 x 1000 um is exactly 1.6 : 1"
 expect "FAIL  starting utilization"
 expect "FAIL  six row macros in each frame and four vector macros"
 expect "FAIL  no cell within 20 um beside or 5 um above or below a macro"
