@@ -89,8 +89,13 @@ The patch stage now routes the nets that it touches no higher than Metal4, unles
 
 The Metal5 change is a 458 um run at y = 964.7 um between the two clusters, where the scratch net lies, so the detailed router left the global route's layers for it. Holding the freed nets to Metal4 in detailed routing without the shorts was not worked out. The refusal test passes 5 of 5 on the trial layout, the new case being a ceiling outside the signal layers.
 
+Sign-off's mutants and CI
+-------------------------
+
+Sign-off's mutant check, run by CI on the release 1.4 tree, drew the same 54 mutants as r16, with survivors 7, 24 and 108. Mutant 9 moved from line 52 to line 54 of the transfer block. The first CI run in a fresh clone of 3508537 (empty HOME, bare environment) failed at the flow-checks step: the floorplan check's test still looked for the old aspect-ratio line, ``FAIL  die 1500 x 1000 um is exactly 8/5 : 1``, which the frozen outline had changed. Commit 07ddba2 mends the test, and CI then ran again in the same clone on 07ddba2 and passed 11 of 11 (``ci: 11 passed, 0 failed``). That second run reused the first one's build folder, so its place, equivalence and clock-tree steps took a second or less. From the two runs' step times, a run from an empty folder takes about 10 minutes.
+
 What ran and what did not
 -------------------------
 
 * Ran: the fold's proof, sign-off's bench on the RTL with the fix, the timed test and its mutants, the flow to the final layout, sign-off's slack and electrical checks on it, the ECO stage with the scratch patch and its mask comparison, and the refusal test.
-* Not run: ``make signoff``, ``signoff run --release``, ``make ci`` on the new tree, the own checks, the views, the hand-off figures, ``doc/pins.rst`` from the new layout, and the rebuild of release 1.3 in a fresh clone of 41fe974. The session's time ran out first.
+* Not run: ``make signoff``, ``signoff run --release``, the own checks, the views, the hand-off figures, ``doc/pins.rst`` from the new layout, and the rebuild of release 1.3 in a fresh clone of 41fe974. The session's time ran out first.
