@@ -20,10 +20,11 @@ eco-layout: $(ECO_BUILD)/final/mci.gds
 
 $(ECO_BUILD)/eco_patch.stamp: $(ECO_BUILD)/base.txt FORCE
 	@if [ -z "$(ECO_PATCH)" ]; then echo "eco: no patch file given (ECO_PATCH)" >&2; exit 1; fi
-	@$(STAMP) $@ $(ECO_BUILD)/base.txt $(ECO_PATCH) flow/eco_patch.tcl scripts/routed_parasitics.tcl $(LAYOUT_COMMON)
+	@$(STAMP) $@ $(ECO_BUILD)/base.txt $(ECO_PATCH) flow/eco_patch.tcl scripts/routed_parasitics.tcl \
+	  $(wildcard $(HOOKS)/eco_route*.tcl) $(LAYOUT_COMMON)
 
 $(ECO_BUILD)/eco_patch.odb: $(ECO_BUILD)/eco_patch.stamp
-	@FLOW_IN=$(BUILD)/final/mci.odb ECO_PATCH=$(ECO_PATCH) FLOW_OUT=$(ECO_BUILD) \
+	@FLOW_IN=$(BUILD)/final/mci.odb ECO_PATCH=$(ECO_PATCH) FLOW_HOOKS=$(HOOKS) FLOW_OUT=$(ECO_BUILD) \
 	  $(RUN) eco_patch $(ECO_BUILD)/logs/eco_patch.log $(LAYOUT) flow/eco_patch.tcl
 	@grep '^eco patch:' $(ECO_BUILD)/logs/eco_patch.log | tail -n 3
 

@@ -268,13 +268,56 @@ puts $file [join [lsort $rerouted] \n]
 close $file
 puts "eco patch: [llength $used_spares] spares used, [llength $reconnects] pins moved, [llength $rerouted] nets rerouted"
 
-# The ceiling binds the global route of the freed nets only. Held to the ceiling, the detailed router ended its
-# first passes with over 2,000 shorts against the base layout's wires, and with the full range it still put a
-# freed net on Metal5 (run r17), so the mask comparison must confirm each patch's layers.
+# The global route of the freed nets takes the ceiling as its layer range. The detailed router's top layer stays
+# at the top signal layer, because every net with wire above it would be routed anew, and the design did not
+# close that way. The router's layer choice left the freed nets' guides, so the hooks hold those nets alone to the
+# ceiling, and the check below stops the stage where that did not hold.
 set_routing_layers -signal $signal_layer_bottom-$max_layer -clock $signal_layer_bottom-$max_layer
+set ceiling_nets [lmap name $rerouted {$block findNet $name}]
+source_hooks eco_route
 global_route -end_incremental
 detailed_route -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
   -output_drc $::env(FLOW_OUT)/eco_patch_drc.rpt
+
+# CEILING CHECK
+set microns [$block getDbUnitsPerMicron]
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+set above {}
+foreach net $ceiling_nets {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      error "eco patch: net [$net getName] has no wire after detailed routing"
+    }
+    continue
+  }
+  set length 0
+  set segments 0
+  set vias 0
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      if {[[$via getTopLayer] getRoutingLevel] > $ceiling_level} {
+        incr vias
+      }
+    } elseif {[[$shape getTechLayer] getRoutingLevel] > $ceiling_level} {
+      incr segments
+      incr length [expr {max([$shape getDX], [$shape getDY])}]
+    }
+  }
+  if {$segments > 0 || $vias > 0} {
+    lappend above [format "%s (wire %.1f um, vias %d)" [$net getName] [expr {double($length) / $microns}] $vias]
+  }
+}
+if {[llength $above] > 0} {
+  error "eco patch: rerouted nets above the ceiling $max_layer: [join $above {, }]"
+}
+puts "eco patch: [llength $ceiling_nets] rerouted nets, none above $max_layer"
 
 foreach net [lsort -unique $held] {
   $net setDoNotTouch true
