@@ -71,6 +71,7 @@ module mci
   mci_config_t shadow;
   logic        commit;
   logic        cfg_busy;
+  logic        cfg_dropped;
   logic        status_load;
   mci_status_t status_snapshot;
   logic        cfg_update;
@@ -92,6 +93,7 @@ module mci
     .shadow          (shadow),
     .commit          (commit),
     .cfg_busy        (cfg_busy),
+    .cfg_dropped     (cfg_dropped),
     .status_load     (status_load),
     .status_snapshot (status_snapshot)
   );
@@ -105,6 +107,7 @@ module mci
     .commit          (commit),
     .shadow          (shadow),
     .cfg_busy        (cfg_busy),
+    .cfg_dropped     (cfg_dropped),
     .status_load     (status_load),
     .status_snapshot (status_snapshot),
     .cfg_update      (cfg_update),

@@ -20,6 +20,7 @@ module mci_apb_regs
   output mci_config_t shadow,
   output logic        commit,
   input  logic        cfg_busy,
+  input  logic        cfg_dropped,
   input  logic        status_load,
   input  mci_status_t status_snapshot
 );
@@ -181,6 +182,7 @@ module mci_apb_regs
       STATUS_ADDRESS: begin
         read_value[0] = cfg_busy;
         read_value[1] = status_copy.configured;
+        read_value[2] = cfg_dropped;
         read_value[31:16] = status_copy.frame;
       end
       COMMIT_FRAME_ADDRESS: begin

@@ -12,6 +12,7 @@ module mci_cfg_cdc
   input  logic        commit,
   input  mci_config_t shadow,
   output logic        cfg_busy,
+  output logic        cfg_dropped,
   output logic        status_load,
   output mci_status_t status_snapshot,
 
@@ -27,6 +28,12 @@ module mci_cfg_cdc
   logic        cfg_ack_sync;
   logic        cfg_ack_seen;
   logic        cfg_ack_taken;
+  logic        transfer_end;
+  logic        core_ready_sync;
+  logic        core_in_reset;
+  logic        delivered;
+  logic [1:0]  end_window;
+  logic        end_window_busy;
   logic        transfer_load;
   logic        transfer_clk;
   mci_config_t transfer;
@@ -34,6 +41,7 @@ module mci_cfg_cdc
   logic        status_ack_sync;
   logic        cfg_req_sync;
   logic        cfg_ack;
+  logic        core_ready;
   logic        cfg_capture;
   logic        capture_clk;
   logic        status_req_sync;
@@ -57,7 +65,7 @@ module mci_cfg_cdc
 
   assign startup_busy = startup_count != 2'd0;
 
-  assign cfg_busy = startup_busy | cfg_req | cfg_ack_sync;
+  assign cfg_busy = startup_busy | cfg_req | cfg_ack_sync | end_window_busy;
 
   // Configuration request
   assign transfer_load = commit & ~cfg_busy;
@@ -92,6 +100,58 @@ module mci_cfg_cdc
   end
 
   assign cfg_ack_taken = cfg_ack_sync & cfg_ack_seen;
+
+  assign transfer_end = cfg_req & cfg_ack_taken;
+
+  // Core reset seen from the APB side
+  mci_sync u_core_ready_sync (
+    .clk      (pclk),
+    .rst_n    (presetn),
+    .async_in (core_ready),
+    .sync_out (core_ready_sync)
+  );
+
+  assign core_in_reset = ~core_ready_sync;
+
+  // Dropped commit
+  // A core reset after the transfer has ended may clear the commit before its frame start, so it is reported
+  // until the next commit. core_ready stays low for at least 34.8 ns, so the APB side still sees the reset in the
+  // cycle after a transfer that its acknowledge ended.
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      delivered <= 1'b0;
+    end else if (transfer_load) begin
+      delivered <= 1'b0;
+    end else if (transfer_end) begin
+      delivered <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      cfg_dropped <= 1'b0;
+    end else if (transfer_load) begin
+      cfg_dropped <= 1'b0;
+    end else if (core_in_reset & delivered) begin
+      cfg_dropped <= 1'b1;
+    end
+  end
+
+  // End window
+  // A two-cycle core reset that cuts the acknowledge as the transfer ends can release the core while it still
+  // sees the request high, and the core then captures the same commit again up to about 50 ns after the cut. BUSY
+  // stays high for two more cycles, so the next commit changes the transfer register at least 80 ns after the cut.
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      end_window <= 2'd0;
+    end else if (cfg_ack_taken) begin
+      end_window <= 2'd2;
+    end else if (end_window_busy) begin
+      end_window <= end_window - 2'd1;
+    end
+  end
+
+  assign end_window_busy = end_window != 2'd0;
 
   // Transfer register
   // No reset clears it, so the core never captures a half-reset configuration after presetn alone.
@@ -148,6 +208,17 @@ module mci_cfg_cdc
     end else begin
       cfg_ack <= cfg_req_sync;
       cfg_update <= cfg_capture;
+    end
+  end
+
+  // Core ready
+  // One flop cleared by the core reset gives the APB side a clean level to synchronize, low from the reset's
+  // assertion to the first clk edge after its release.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
     end
   end
 

@@ -80,6 +80,11 @@ from = ["u_cfg_cdc.cfg_req", "u_cfg_cdc.cfg_ack", "u_cfg_cdc.status_req", "u_cfg
 reason = "request and acknowledge levels of the two four-phase transfers between pclk and clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.core_ready"]
+reason = "the core's reset level, which the APB side needs to report a commit that a core reset may have cleared and to hold BUSY while the core can still capture the transfer register"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.transfer"]
 to = ["u_cfg_cdc.cfg_data"]

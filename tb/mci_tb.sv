@@ -156,6 +156,8 @@ module mci_tb;
   config_t active_cfg = CONFIG_RESET;
   bit      pending_valid = 1'b0;
   bit      configured = 1'b0;
+  bit      delivered = 1'b0;
+  bit      dropped = 1'b0;
   int      frame_count = 0;
   int      commit_frame = 0;
   int      sync_errors [4] = '{0, 0, 0, 0};
@@ -644,6 +646,7 @@ module mci_tb;
     active_cfg = CONFIG_RESET;
     pending_valid = 1'b0;
     configured = 1'b0;
+    if (delivered) dropped = 1'b1;
     frame_count = 0;
     commit_frame = 0;
     sync_errors = '{0, 0, 0, 0};
@@ -872,6 +875,12 @@ module mci_tb;
   logic   presetn_last = 1'b0;
   longint presetn_live = NEVER;
 
+  // The APB reset clears DROPPED and forgets the last commit
+  always @(negedge presetn) begin
+    delivered = 1'b0;
+    dropped = 1'b0;
+  end
+
   // The response registers are clear from the first edge that samples presetn low up to R + 1
   always @(negedge pclk) begin
     if (presetn !== 1'b1) begin
@@ -970,7 +979,11 @@ module mci_tb;
     if (error !== expected_error) fail($sformatf("write %h to %h: pslverr %b, expected %b", data, address, error, expected_error));
     if (expected_error) return;
     case (address[11:2])
-      10'h000: if (data[0]) commit_busy = 1'b1;
+      10'h000: if (data[0]) begin
+        commit_busy = 1'b1;
+        delivered = 1'b0;
+        dropped = 1'b0;
+      end
       10'h001: shadow_cfg.phase = data[6:0];
       10'h002: shadow_cfg.frame_lines = data[9:0];
       10'h003: begin
@@ -1014,6 +1027,7 @@ module mci_tb;
     for (int i = 0; i < 100; i++) begin
       reg_read(12'h020, status);
       if (!status[0]) begin
+        if (commit_busy) delivered = 1'b1;
         commit_busy = 1'b0;
         return;
       end
@@ -1034,8 +1048,9 @@ module mci_tb;
     logic [31:0] value;
     repeat (STATUS_SETTLE_PCLK) @(posedge pclk);
     reg_read(12'h020, value);
-    if (value !== {frame_count[15:0], 14'd0, configured, 1'b0}) begin
-      fail($sformatf("STATUS %h, expected FRAME %0d CONFIGURED %0d", value, frame_count, configured));
+    if (value !== {frame_count[15:0], 13'd0, dropped, configured, 1'b0}) begin
+      fail($sformatf("STATUS %h, expected FRAME %0d DROPPED %0d CONFIGURED %0d", value, frame_count, dropped,
+                     configured));
     end
     reg_read(12'h024, value);
     if (value !== {16'd0, commit_frame[15:0]}) fail($sformatf("COMMIT_FRAME %h, expected %h", value, commit_frame));
