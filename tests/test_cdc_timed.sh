@@ -2,7 +2,7 @@
 set -uo pipefail
 out=${1:-build/cdc_timed}
 seconds=${CDC_TIMED_SECONDS:-600}
-summary='^cdc-timed: [0-9]+ trials, [0-9]+ failed in [0-9]+ classes, [0-9]+ open$'
+summary='^cdc-timed: [0-9]+ trials, [0-9]+ failed in [0-9]+ classes$'
 passed=0
 failed=0
 
@@ -38,7 +38,7 @@ bench() {
     tail -n 5 "$work/sim.log"
     return 2
   fi
-  grep -E '^cdc-timed: (OPEN|.*runt window)' "$work/sim.log"
+  grep -E '^cdc-timed: .*runt window' "$work/sim.log"
   grep -E 'cdc-timed: FAIL' "$work/sim.log" | sed 's/^.*cdc-timed: /cdc-timed: /'
   grep -E "$summary" "$work/sim.log"
   if [ "$status" -eq 0 ] && grep -Eq '^cdc-timed: [0-9]+ trials, 0 failed' "$work/sim.log" \

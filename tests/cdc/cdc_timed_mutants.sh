@@ -2,7 +2,7 @@
 set -uo pipefail
 out=${1:-build/cdc_timed/mutants}
 seconds=${CDC_TIMED_SECONDS:-600}
-summary='^cdc-timed: [0-9]+ trials, [0-9]+ failed in [0-9]+ classes, [0-9]+ open$'
+summary='^cdc-timed: [0-9]+ trials, [0-9]+ failed in [0-9]+ classes$'
 caught=0
 survived=0
 equivalent=0
@@ -30,6 +30,15 @@ mutants=(
   seen_from_taken     "s/cfg_ack_seen <= cfg_ack_sync;/cfg_ack_seen <= cfg_ack_taken;/"
   clear_on_sync       "s/end else if (cfg_ack_taken) begin/end else if (cfg_ack_sync) begin/"
   seen_core_reset     "/Acknowledge filter/,/assign cfg_ack_taken/{s/negedge presetn/negedge rst_n/;s/if (!presetn)/if (!rst_n)/}"
+  ready_held_high     "/Core ready/,/mci_clock_gate/s/      core_ready <= 1'b0;/      core_ready <= 1'b1;/"
+  delivered_never     "s/      delivered <= 1'b1;/      delivered <= 1'b0;/"
+  dropped_never       "s/      cfg_dropped <= 1'b1;/      cfg_dropped <= 1'b0;/"
+  dropped_any_reset   "s/core_in_reset \& delivered/core_in_reset/"
+  dropped_no_reset    "s/core_in_reset \& delivered/delivered/"
+  window_none         "s/      end_window <= 2'd2;/      end_window <= 2'd0;/"
+  window_one          "s/      end_window <= 2'd2;/      end_window <= 2'd1;/"
+  window_three        "s/      end_window <= 2'd2;/      end_window <= 2'd3;/"
+  busy_no_window      "s/ | cfg_ack_sync | end_window_busy;/ | cfg_ack_sync;/"
 )
 
 for ((index = 0; index < ${#mutants[@]}; index += 2)); do

@@ -33,6 +33,11 @@ module mci_cfg_cdc_timed_tb;
   // release and a second transfer after it.
   parameter real BUSY_LIMIT = 600.0;
 
+  // BUSY of a transfer without a core reset, in pclk cycles from the edge that takes the commit, as the interface
+  // gives it for synchronizers that settle in time
+  parameter int  BUSY_PLAIN_MIN = 8;
+  parameter int  BUSY_PLAIN_MAX = 10;
+
   localparam int COMMIT_EDGE = 10;             // pclk edge that takes the commit
   localparam int QUIET_CYCLES = 12;            // clk cycles watched after the release
 
@@ -114,6 +119,7 @@ module mci_cfg_cdc_timed_tb;
   logic        commit = 1'b0;
   mci_config_t shadow = CONFIG_RESET;
   logic        cfg_busy;
+  logic        cfg_dropped;
   logic        status_load;
   mci_status_t status_snapshot;
   logic        cfg_update;
@@ -130,6 +136,7 @@ module mci_cfg_cdc_timed_tb;
     .commit          (commit),
     .shadow          (shadow),
     .cfg_busy        (cfg_busy),
+    .cfg_dropped     (cfg_dropped),
     .status_load     (status_load),
     .status_snapshot (status_snapshot),
     .cfg_update      (cfg_update),
@@ -156,6 +163,7 @@ module mci_cfg_cdc_timed_tb;
   bit          unknown;
   real         commit_time;
   real         busy_fall_time;
+  int          busy_fall_edge;
   int          clk_edges;
   int          first_update_edge;
   mci_config_t expected;
@@ -217,6 +225,7 @@ module mci_cfg_cdc_timed_tb;
       if (!busy_fell) begin
         busy_fell = 1'b1;
         busy_fall_time = $realtime;
+        busy_fall_edge = clk_edges;
       end
     end
   end
@@ -283,6 +292,7 @@ module mci_cfg_cdc_timed_tb;
     taken_after = 1'b0;
     ended_uncaptured = 1'b0;
     busy_fell = 1'b0;
+    busy_fall_edge = 0;
     busy_again = 1'b0;
     late_capture = 1'b0;
     request_held = 1'b0;
@@ -330,8 +340,10 @@ module mci_cfg_cdc_timed_tb;
       end
     join_none
 
-    // Run until the busy flag has fallen and the core has been out of reset for a while, or past the limit
-    while (!(busy_fell && clk_edges >= release_edge + QUIET_CYCLES) && $realtime - commit_time < BUSY_LIMIT) begin
+    // Run until the busy flag has fallen and both it and the core reset have been quiet for a while, or past the
+    // limit
+    while (!(busy_fell && clk_edges >= release_edge + QUIET_CYCLES && clk_edges >= busy_fall_edge + QUIET_CYCLES)
+           && $realtime - commit_time < BUSY_LIMIT) begin
       @(posedge clk);
     end
     watching = 1'b0;
@@ -348,14 +360,12 @@ module mci_cfg_cdc_timed_tb;
   real   class_last [string];
   string class_line [string];
   int    failed_trials = 0;
-  int    open_trials = 0;
   int    failed_classes = 0;
 
-  task automatic record(input int corner, input string kind, input int cycle, input int hold, input real offset,
-                        input bit open = 1'b0);
+  task automatic record(input int corner, input string kind, input int cycle, input int hold, input real offset);
     string key;
 
-    key = $sformatf("%0d|%s|%s|%0d|%0d", open, corner_name[corner], kind, hold, cycle);
+    key = $sformatf("%s|%s|%0d|%0d", corner_name[corner], kind, hold, cycle);
     if (!class_count.exists(key)) begin
       class_count[key] = 0;
       class_first[key] = offset;
@@ -378,8 +388,10 @@ module mci_cfg_cdc_timed_tb;
 
   task automatic judge(input int corner, input int cycle, input int hold, input real offset);
     bit failed;
+    int busy_cycles;
 
     failed = 1'b0;
+    busy_cycles = $rtoi((busy_fall_time - commit_time) / PCLK_PERIOD + 0.5);
     if (ended_uncaptured) begin
       record(corner, "runt acknowledge ended the transfer", cycle, hold, offset);
       failed = 1'b1;
@@ -396,6 +408,10 @@ module mci_cfg_cdc_timed_tb;
       record(corner, "busy past the limit", cycle, hold, offset);
       failed = 1'b1;
     end
+    if (hold == 0 && busy_fell && (busy_cycles < BUSY_PLAIN_MIN || busy_cycles > BUSY_PLAIN_MAX)) begin
+      record(corner, $sformatf("busy for %0d cycles", busy_cycles), cycle, hold, offset);
+      failed = 1'b1;
+    end
     if (wrong_value) begin
       record(corner, "cfg_update with a wrong value", cycle, hold, offset);
       failed = 1'b1;
@@ -404,15 +420,32 @@ module mci_cfg_cdc_timed_tb;
       record(corner, "cfg_update unknown", cycle, hold, offset);
       failed = 1'b1;
     end
-    if (failed) begin
-      failed_trials++;
+    if (late_capture) begin
+      record(corner, "capture after busy fell", cycle, hold, offset);
+      failed = 1'b1;
+    end
+    if (busy_again) begin
+      record(corner, "busy rose again after it fell", cycle, hold, offset);
+      failed = 1'b1;
     end
 
-    // A core released while the request is still high takes the commit again after busy has fallen. That is
-    // listed as open and does not fail the run.
-    if (late_capture || busy_again) begin
-      record(corner, "capture after the end of the transfer", cycle, hold, offset, 1'b1);
-      open_trials++;
+    // DROPPED must report a commit that the core took before the reset and not after it, since the reset clears
+    // a commit that waits for its frame start. A commit taken on both sides of the reset may be reported.
+    if (cfg_dropped !== 1'b1 && cfg_dropped !== 1'b0) begin
+      record(corner, "dropped unknown", cycle, hold, offset);
+      failed = 1'b1;
+    end else if (hold == 0 && cfg_dropped) begin
+      record(corner, "dropped without a core reset", cycle, hold, offset);
+      failed = 1'b1;
+    end else if (reset_seen && taken_before && !taken_after && !cfg_dropped) begin
+      record(corner, "commit cleared by the core reset and not reported", cycle, hold, offset);
+      failed = 1'b1;
+    end else if (taken_after && !taken_before && cfg_dropped) begin
+      record(corner, "dropped for a commit taken after the core reset", cycle, hold, offset);
+      failed = 1'b1;
+    end
+    if (failed) begin
+      failed_trials++;
     end
   endtask
 
@@ -470,20 +503,11 @@ module mci_cfg_cdc_timed_tb;
     end
 
     foreach (class_count[key]) begin
-      if (key[0] == "1") begin
-        $display("cdc-timed: OPEN %s, phase %.2f to %.2f ns, %0d trials", class_line[key], class_first[key],
-                 class_last[key], class_count[key]);
-      end
+      failed_classes++;
+      $error("cdc-timed: FAIL %s, phase %.2f to %.2f ns, %0d trials", class_line[key], class_first[key],
+             class_last[key], class_count[key]);
     end
-    foreach (class_count[key]) begin
-      if (key[0] == "0") begin
-        failed_classes++;
-        $error("cdc-timed: FAIL %s, phase %.2f to %.2f ns, %0d trials", class_line[key], class_first[key],
-               class_last[key], class_count[key]);
-      end
-    end
-    $display("cdc-timed: %0d trials, %0d failed in %0d classes, %0d open", trial_count, failed_trials, failed_classes,
-             open_trials);
+    $display("cdc-timed: %0d trials, %0d failed in %0d classes", trial_count, failed_trials, failed_classes);
     $finish;
   end
 
