@@ -313,8 +313,8 @@ In the table, k is the number of ``clk`` edges from the capture edge E to the ed
    * - T-3
      - k of 3 or more, before the frame start that applies the commit. The acknowledge is seen at two edges, the transfer ends, and the core reset clears the pending commit. ``BUSY`` can still read 1 when the reset comes. ``CONFIGURED`` reads 0 afterwards, but it also reads 0 while a commit waits for its frame start, and its copy is stale during the reset.
      - serious
-     - Open. No filter can close this window, which lasts until the next accepted frame start. The outcome that the requirements ask for needs a status bit that reports the drop exactly: a ``pclk``-side synchronizer on the core's own reset (low for at least three ``clk`` cycles, so a ``pclk`` edge always sees it) that sets a sticky bit once a transfer has ended, cleared by the next ``COMMIT``, with ``BUSY`` held one cycle longer so that the bit is set before ``BUSY`` falls. It was not built in this release. The interface states the case and the rule for software.
-     - ``make cdc-timed`` classifies these trials as taken before the reset. The whole-block bench's reset runs do not reach every offset up to the frame start.
+     - Fixed in release 1.4 by ``STATUS.DROPPED`` (next section). No filter can close this window, which lasts until the next accepted frame start.
+     - ``make cdc-timed`` fails a commit taken before the reset and not after it without ``DROPPED``. The whole-block bench's reset runs check ``DROPPED`` after each core reset.
    * - T-4
      - The runt is taken by a first stage that settles late.
      - none
@@ -358,7 +358,84 @@ In the table, k is the number of ``clk`` edges from the capture edge E to the ed
    * - T-12
      - Found by the timed test, in both releases: with a two-cycle core reset after a capture that had already ended the transfer, the core can leave reset while ``cfg_req`` is still high, capture the same commit again after ``BUSY`` has fallen, and raise ``BUSY`` again briefly. The values are right in every trial, but a new commit written in that gap could change the transfer register while the core captures it.
      - serious
-     - Open. The ``COMMIT`` refusal rests on ``BUSY``, which does not cover the core's second capture. The fix belongs with T-3's, in the same release.
-     - ``make cdc-timed`` reports these trials as open (2,202 on the fix). An RTL run cannot show a torn capture.
+     - Fixed in release 1.4 by the recapture hold (next section).
+     - ``make cdc-timed`` fails a capture after ``BUSY`` fell and ``BUSY`` rising again. An RTL run cannot show a torn capture.
 
-The timed test (``tests/cdc/mci_cfg_cdc_timed_tb.sv``, ``make cdc-timed``) models the core reset through the release 1.2 layout's reset-tree delays at the slow and fast corners, minimum and maximum, sweeps the ``pclk`` phase in 0.01 ns steps and moves the reset edge over every cycle of a transfer, held for two and for six cycles. On release 1.3's transfer block it ends with ``cdc-timed: 119192 trials, 948 failed in 12 classes, 2352 open``, the first lines being ``FAIL slow max, commit lost, reset cycle 0, hold 6 cycles, phase 0.01 to 1.83 ns, 183 trials`` and ``FAIL slow max, runt acknowledge ended the transfer, reset cycle 0, hold 2 cycles, phase 0.01 to 1.83 ns, 183 trials``. On the fix it ends with ``134708 trials, 0 failed in 0 classes, 2202 open``. Of nine mutants of the changed lines (``make cdc-timed-mutants``), eight are caught and one, the filter flop's reset value, is equivalent, because ``presetn`` also clears the synchronizer. A filter fed from ``cfg_ack`` without its synchronizer would pass the test, since zero-delay flops have no metastability, and only the crossing check would see it.
+The timed test (``tests/cdc/mci_cfg_cdc_timed_tb.sv``, ``make cdc-timed``) models the core reset through the release 1.2 layout's reset-tree delays at the slow and fast corners, minimum and maximum, sweeps the ``pclk`` phase in 0.01 ns steps and moves the reset edge over every cycle of a transfer, held for two and for six cycles. On release 1.3's transfer block it ends with ``cdc-timed: 119192 trials, 948 failed in 12 classes, 2352 open``, the first lines being ``FAIL slow max, commit lost, reset cycle 0, hold 6 cycles, phase 0.01 to 1.83 ns, 183 trials`` and ``FAIL slow max, runt acknowledge ended the transfer, reset cycle 0, hold 2 cycles, phase 0.01 to 1.83 ns, 183 trials``. On the filter alone (commit c65bad4) it ended with ``134708 trials, 0 failed in 0 classes, 2202 open``, the open trials being those of T-12. The test has since been extended with the checks of the next section. Of nine mutants of the changed lines (``make cdc-timed-mutants``), eight are caught and one, the filter flop's reset value, is equivalent, because ``presetn`` also clears the synchronizer. A filter fed from ``cfg_ack`` without its synchronizer would pass the test, since zero-delay flops have no metastability, and only the crossing check would see it.
+
+Review of the dropped-commit report
+-----------------------------------
+
+Release 1.4 closes T-3 and T-12 in ``mci_cfg_cdc`` with three additions (five flops):
+
+* ``core_ready``, a ``clk`` flop that the core reset clears and that is set at every edge, is synchronized to ``pclk``. It is low for at least four ``clk`` cycles (34.8 ns) per core reset, so a ``pclk`` edge always sees it.
+* ``STATUS.DROPPED`` is set when the APB side sees the core in reset after the last accepted commit's transfer has ended (``delivered``). It is cleared by the next accepted ``COMMIT`` and by ``presetn``.
+* ``BUSY`` stays high for two cycles after the acknowledge that ended a transfer (``end_window``).
+
+A second capture needs the core to leave reset while it still sees the request high, and only a two-cycle reset allows that, because the request falls at most 40 ns after the reset cuts the acknowledge. The second capture then comes about 50 ns after the cut, and the first ``COMMIT`` that can change the transfer register at least 80 ns after it.
+
+The first proposal had the same report but held ``BUSY`` only once the reset was seen. Before the RTL changed, it went to a reading by one who had no part in it, with the requirements, the interface, the plan's section Clocks, resets and modes, the previous section, the current and proposed transfer block, and the timed bench. The reading extended a copy of the timed bench with ``DROPPED`` checks, a model of skew between ``core_ready`` and ``cfg_ack`` falling (forced from the bench), and the time from each capture to the first ``pclk`` edge that could accept a new ``COMMIT``. Its runs used one tenth of the phase grid. Its findings, and the revision that followed, are below. E is the ``clk`` edge that first samples ``rst_n`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - U-1
+     - First proposal: in the recapture phase of T-12, ``cfg_req`` and ``cfg_ack_sync`` fall at the same edge, and ``BUSY`` is low for one cycle before the hold arms. The second capture at E + 6 falls in that cycle, 2.6 ns before the first edge that could accept a new ``COMMIT``, as in the filter-only block.
+     - serious
+     - Fixed by ``end_window``, which keeps ``BUSY`` high for two cycles after the transfer whatever the reset does. A first revision kept the reset hold as well and gave a smallest time of 82.7 ns from a second capture to the first accepting edge on the reading's bench. Without the hold it gives 48.8 ns, at skews of 0, +1.0 and -0.7 ns, and the tree's timed test passed with the hold removed for resets of two to six cycles. The hold was therefore left out before the RTL was committed. A variant that held ``BUSY`` with ``cfg_ack_seen & core_in_reset`` gave 22.6 ns with no added flop, but relies on both synchronizers changing at the same edge.
+     - ``make cdc-timed`` fails a capture after ``BUSY`` fell
+   * - U-2
+     - First proposal: a core reset seen after ``BUSY`` fell, while the window still ran, raised ``BUSY`` again with no ``COMMIT``.
+     - serious
+     - Fixed by the same change, since the reset no longer raises ``BUSY``.
+     - ``make cdc-timed`` fails ``BUSY`` rising again
+   * - U-3
+     - First proposal: a core reset right after a transfer kept ``BUSY`` high while it lasted, so whether ``COMMIT`` was accepted during a core reset depended on sub-cycle timing.
+     - minor
+     - Gone with the reset hold. ``COMMIT`` is accepted during a core reset whenever ``BUSY`` reads 0, and the ``rst_n`` row of the interface says so.
+     - The bench's ``force_blend`` run accepts a ``COMMIT`` during a held core reset
+   * - U-4
+     - ``DROPPED`` is set when the core captures the same commit again after a short reset.
+     - none
+     - A conservative report, and the interface says so. A repeated commit is harmless.
+     - ``make cdc-timed`` allows it only for a commit taken on both sides of the reset
+   * - U-5
+     - ``DROPPED`` can be set after ``BUSY`` has fallen, for a reset long after the transfer in any case.
+     - minor
+     - The interface gives the latency (at most four ``pclk`` cycles after E) and says the bit holds until the next accepted ``COMMIT``.
+     - Reasoned. The timed bench reads the bit at the end of each trial.
+   * - U-6
+     - ``presetn`` clears ``DROPPED`` and the record of the last transfer, so a later core reset does not report a commit accepted before ``presetn``.
+     - minor
+     - The ``presetn`` row of the interface states it.
+     - The bench's ``presetn`` and ``both_resets`` runs check ``DROPPED`` at 0
+   * - U-7
+     - A ``COMMIT`` accepted before the APB side sees a core reset clears ``DROPPED`` for an earlier commit that the reset cleared.
+     - none
+     - The newer commit replaces it, and ``DROPPED`` is defined on the last accepted ``COMMIT``.
+     - Reasoned
+   * - U-8
+     - ``DROPPED`` with 1 ns of skew between ``core_ready`` and ``cfg_ack`` falling.
+     - none
+     - No missed or false report at skews of 0, +1.0 and -0.7 ns. ``delivered`` is sticky, so the order of the two only moves the edge at which the bit sets. The first proposal also set the bit on a reset seen in the cycle in which the transfer ends. That term was left out: ``core_ready`` is low for at least 34.8 ns, so the APB side sees the reset again one cycle later, when ``delivered`` is set, unless the acknowledge fell more than 14 ns after ``core_ready``.
+     - The reading's bench. The tree's timed bench has no skew between the two.
+   * - U-9
+     - Metastability of the new synchronizer.
+     - none
+     - A commit captured only after the reset cannot set ``DROPPED``, because its transfer ends at least one cycle after ``core_in_reset`` falls, even when the first stage settles late.
+     - Reasoned
+   * - U-10
+     - Scan, test mode and synthesis.
+     - none
+     - In test mode the pin clears ``core_ready``, an ordinary scan flop with its input tied high. Synthesis keeps every register.
+     - The scan flush and equivalence steps of the sign-off run
+
+The committed revision was run on the reading's bench (one tenth of the phase grid, reset cycles up to six past the end of ``BUSY``) at skews of 0, +1.0 and -0.7 ns, each ending ``20950 trials, 0 failed in 0 classes, 0 open``. The only trials it lists are those of U-4. The tree's timed test gained the checks named above and a bound on ``BUSY`` of 8 to 10 cycles without a core reset. On the release 1.4 block it ends ``cdc-timed: 167278 trials, 0 failed in 0 classes``.
+
+``make cdc-timed-mutants`` draws 18 mutants on the filter's and the new lines. 17 are caught and one, the filter flop's reset value, is equivalent. A ``BUSY`` window of zero or one cycle is caught as a capture after ``BUSY`` fell, and not only by the bound on ``BUSY``. Three mutants on lines that the timed bench cannot reach, because each of its trials starts from ``presetn``, were run through the whole-block bench (sign-off's bench check on a copy of the tree, on the first revision, whose lines there are the same): ``DROPPED`` not cleared by a commit failed the ``reset`` and ``force_reset`` runs, ``delivered`` not cleared by a commit failed ``force_blend``, and ``STATUS`` bit 2 tied to 0 failed ``reset`` and ``force_reset``. That runner is not part of the tree.

@@ -271,9 +271,9 @@ The registers sit in the ``pclk`` domain. Addresses are byte addresses of 32-bit
    * - 0x020
      - ``STATUS``
      - R
-     - 0 ``BUSY``, 1 ``CONFIGURED``, 31:16 ``FRAME``
+     - 0 ``BUSY``, 1 ``CONFIGURED``, 2 ``DROPPED``, 31:16 ``FRAME``
      - 0
-     - ``BUSY``: a commit is in transfer, for 6 to 8 ``pclk`` cycles (up to 10 when a synchronizer settles late) with the core out of reset. ``CONFIGURED``: a commit has taken effect since the last core reset. ``FRAME``: accepted frame starts since the last core reset
+     - ``BUSY``: a commit is in transfer, for 8 to 10 ``pclk`` cycles (up to 12 when a synchronizer settles late) with the core out of reset. ``CONFIGURED``: a commit has taken effect since the last core reset. ``DROPPED``: a core reset came after the last accepted commit had reached the core, so that commit may have been cleared and must be repeated. It is set at most four ``pclk`` cycles after the edge that samples ``rst_n`` low, and cleared by the next accepted ``COMMIT`` and by ``presetn``. ``FRAME``: accepted frame starts since the last core reset
    * - 0x024
      - ``COMMIT_FRAME``
      - R
@@ -340,9 +340,9 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - The core returns to its reset state: active configuration at reset values, ``CONFIGURED`` 0, counters 0, every row and block row missing, receivers in Wait, no line in progress, every ready and ``pix_valid`` low. The APB registers keep their values, so software must commit again; ``STATUS.CONFIGURED`` shows when it has. A commit in transfer whose acknowledge the reset cuts short completes with its own values once the core is out of reset, since an acknowledge ends a transfer only when it is seen at two successive ``pclk`` edges. This holds whenever ``rst_n`` is sampled low at the edge that captures the commit or at one of the two edges after it. ``BUSY`` then reads 1 for as long as ``rst_n`` is held. A commit that the core took three or more ``clk`` edges before the reset and had not yet applied at a frame start is cleared with the rest of the core's state, even though ``BUSY`` may still read 1 when the reset comes, and ``CONFIGURED`` reads 0. ``CONFIGURED`` also reads 0 while a commit waits for its frame start, and during the reset and for about ten ``clk`` and three ``pclk`` cycles after it the status copy shows values from before the reset. Software that sees ``CONFIGURED`` at 0 with ``BUSY`` at 0 after a core reset and a later frame start must commit again. A repeated commit of the same values is harmless
+     - The core returns to its reset state: active configuration at reset values, ``CONFIGURED`` 0, counters 0, every row and block row missing, receivers in Wait, no line in progress, every ready and ``pix_valid`` low. The APB registers keep their values, so software must commit again; ``STATUS.CONFIGURED`` shows when it has. A commit in transfer whose acknowledge the reset cuts short completes with its own values once the core is out of reset, since an acknowledge ends a transfer only when it is seen at two successive ``pclk`` edges, and ``BUSY`` reads 1 until it has. A commit whose transfer had ended when the reset came is cleared with the core's state if it had not yet taken effect, and ``STATUS.DROPPED`` then reads 1. ``DROPPED`` is also set when the reset came after the commit took effect, since the reset returns the active configuration to reset values, and when a short reset lets the core capture the same commit again. A repeated commit of the same values is harmless. ``COMMIT`` is accepted while the core is held in reset whenever ``BUSY`` reads 0, and the core captures it after the release. During the reset and for about ten ``clk`` and three ``pclk`` cycles after it the status copy shows values from before the reset
    * - ``presetn`` alone
-     - The APB registers and the APB side of both transfers return to reset values, and ``pready`` is low. The core keeps running on its active configuration. A commit in transfer either takes effect with its own values, if the core had seen its request, or is dropped, and ``COMMIT_FRAME`` tells which. It never delivers a mix of old and new values, because the transfer register is cleared by no reset and cannot be written while the request or acknowledge is high. ``BUSY`` reads 1 for the first three cycles after the release while the transfer settles
+     - The APB registers and the APB side of both transfers return to reset values, and ``pready`` is low. The core keeps running on its active configuration. A commit in transfer either takes effect with its own values, if the core had seen its request, or is dropped, and ``COMMIT_FRAME`` tells which. It never delivers a mix of old and new values, because the transfer register is cleared by no reset and cannot be written while the request or acknowledge is high. ``BUSY`` reads 1 for the first three cycles after the release while the transfer settles. ``DROPPED`` reads 0, and a later core reset does not report a commit accepted before ``presetn``
    * - Both
      - As both rows above
 
@@ -357,4 +357,4 @@ Changes
    * - 1.3
      - ``CONFIDENCE.FORCE_BLEND`` (bit 8) added, with the forced blend and the counters' behaviour under it. With the bit at 0 nothing seen at the ports changes. The ``rst_n`` row of the reset table now states that a commit taken at the edge that samples ``rst_n`` low can be dropped, which release 1.2 already did
    * - 1.4
-     - The configuration transfer ends only on an acknowledge seen at two successive ``pclk`` edges. A commit taken at the edge that samples ``rst_n`` low, or at one of the two edges after it, is no longer dropped but completes once the core is out of reset. ``BUSY`` lasts one ``pclk`` cycle longer on average (6 to 8 cycles). A commit that the core took three or more edges before a core reset and had not yet applied is still cleared with the core's state, as the ``rst_n`` row says
+     - The configuration transfer ends only on an acknowledge seen at two successive ``pclk`` edges, so a commit taken at the edge that samples ``rst_n`` low, or at one of the two edges after it, is no longer dropped but completes once the core is out of reset. ``STATUS.DROPPED`` (bit 2) reports a commit that a later core reset may have cleared. ``BUSY`` lasts three ``pclk`` cycles longer (8 to 10 cycles), two of them so that no ``COMMIT`` is accepted while a short core reset can still let the core capture the previous one again

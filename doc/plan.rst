@@ -253,7 +253,7 @@ Clocks, resets and modes
      - 20.0 ns
      - APB registers and their side of the transfers
 
-The two clocks are asynchronous. Each reset pin is sampled by its own clock through ``mci_reset_sync``, which puts the domain into reset right after the first edge that samples the pin low and releases it after the second edge that samples it high. The port registers (ready, pixel and APB response) are cleared by the pin itself at that first edge, so they change only at clock edges and the pin's path to them is an ordinary timed one. Configuration crosses from ``pclk`` to ``clk`` through a four-phase request and acknowledge, with a transfer register that no reset clears and that APB cannot write while the request or acknowledge is high. The core acknowledges at once, keeps the values as pending, and makes them active at the next accepted frame start. The APB side ends a transfer only on an acknowledge that it sees at two successive ``pclk`` edges, because a core reset at the capture edge or at one of the two edges after it cuts the acknowledge to less than a ``pclk`` period, and the core then captures the request again after its reset. Status crosses back through a second handshake that runs continuously and carries a snapshot of the core's counters. Each side of each handshake is reset by its own reset.
+The two clocks are asynchronous. Each reset pin is sampled by its own clock through ``mci_reset_sync``, which puts the domain into reset right after the first edge that samples the pin low and releases it after the second edge that samples it high. The port registers (ready, pixel and APB response) are cleared by the pin itself at that first edge, so they change only at clock edges and the pin's path to them is an ordinary timed one. Configuration crosses from ``pclk`` to ``clk`` through a four-phase request and acknowledge, with a transfer register that no reset clears and that APB cannot write while the request or acknowledge is high. The core acknowledges at once, keeps the values as pending, and makes them active at the next accepted frame start. The APB side ends a transfer only on an acknowledge that it sees at two successive ``pclk`` edges, because a core reset at the capture edge or at one of the two edges after it cuts the acknowledge to less than a ``pclk`` period, and the core then captures the request again after its reset. A flop that the core reset clears is synchronized to ``pclk``, so the APB side sees each core reset. A reset that it sees after a transfer has ended sets ``STATUS.DROPPED``, because the commit may have been cleared before its frame start. A reset that comes as a transfer ends can release the core while it still sees the request high, and the core then captures the same commit again. ``BUSY`` therefore stays high for two cycles after each transfer, which puts the next write of the transfer register at least 80 ns after the cut acknowledge, against about 50 ns for that capture. Status crosses back through a second handshake that runs continuously and carries a snapshot of the core's counters. Each side of each handshake is reset by its own reset.
 
 .. list-table::
    :header-rows: 1
