@@ -45,7 +45,7 @@ scan_stitch: $(BUILD)/scan_stitch.odb
 place: $(BUILD)/detail_place.odb
 
 $(BUILD)/floorplan.stamp: $(BUILD)/synth/mci.v FORCE
-	@$(STAMP) $@ $(BUILD)/synth/mci.v $(FUNC_SDC) flow/floorplan.tcl $(LAYOUT_COMMON)
+	@$(STAMP) $@ $(BUILD)/synth/mci.v $(FUNC_SDC) flow/floorplan.tcl flow/pins.tcl $(LAYOUT_COMMON)
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	@FLOW_NETLIST=$(BUILD)/synth/mci.v FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(BUILD) \
@@ -179,11 +179,11 @@ $(BUILD)/cts/timing_%.txt: $(BUILD)/cts/timing_%.stamp
 check-floorplan: $(BUILD)/check_floorplan.txt
 
 $(BUILD)/check_floorplan.stamp: $(BUILD)/detail_place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/detail_place.def $(BUILD)/scan_swap.def scripts/check_floorplan.py scripts/eco_patch.py \
+	@$(STAMP) $@ $(BUILD)/detail_place.def $(BUILD)/scan_swap.def scripts/check_floorplan.py scripts/eco_patch.py flow/pins.tcl \
 	  flow/settings.tcl
 
 $(BUILD)/check_floorplan.txt: $(BUILD)/check_floorplan.stamp
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --start $(BUILD)/scan_swap.def \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --pins flow/pins.tcl --start $(BUILD)/scan_swap.def \
 	  $(BUILD)/detail_place.def > $@.part || (cat $@.part; exit 1)
 	@mv $@.part $@
 	@cat $@

@@ -130,9 +130,9 @@ $(ECO_BUILD)/spares.txt: $(ECO_BUILD)/final/mci.def $(BUILD)/detail_place.def $(
 eco-floorplan: $(ECO_BUILD)/check_floorplan.txt
 
 $(ECO_BUILD)/check_floorplan.txt: $(ECO_BUILD)/final/mci.def $(BUILD)/scan_swap.def $(ECO_PATCH) \
-  scripts/check_floorplan.py scripts/eco_patch.py flow/settings.tcl
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --start $(BUILD)/scan_swap.def --patch $(ECO_PATCH) \
-	  $< > $@.part || (cat $@.part; exit 1)
+  scripts/check_floorplan.py scripts/eco_patch.py flow/settings.tcl flow/pins.tcl
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --pins flow/pins.tcl --start $(BUILD)/scan_swap.def \
+	  --patch $(ECO_PATCH) $< > $@.part || (cat $@.part; exit 1)
 	@mv $@.part $@
 	@grep -E '^FAIL|chain|spare flops|^check_floorplan' $@
 

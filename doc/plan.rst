@@ -350,7 +350,7 @@ The RTL was frozen at commit 533fcd1 and changed once since, at commit 16cebbb, 
 * Each channel holds the read registers along the macros' pin edges, the write-data bus from the west and, at its middle, that frame's scheduler, word buffers and bilinear unit. The channel starts about 200 um tall and is set from the congestion map.
 * The center band, between the backs of the inner rows, holds the vector store (two facing pairs of vector macros at its west end, near ``vec_*``), position, match, pattern detector, confidence and blend, flowing west to east to the ``pix_*`` pins. The APB registers and the transfers sit at its south side.
 * Macro columns sit flush with the west and east core edges. The two inner gaps of about 250 um carry the vertical traffic, the clock trunks and the APB and test wires.
-* ``row0_*`` pins are at the height of the north channel, ``row1_*`` at the south channel, ``vec_*``, ``tc_*``, ``clk`` and ``rst_n`` at the center band, all on the west edge. ``pix_*`` are on the east edge, APB and test pins on the south edge.
+* ``row0_*`` pins are at the height of the north channel, ``row1_*`` at the south channel, ``vec_*``, ``tc_*``, ``clk`` and ``rst_n`` at the center band, all on the west edge. ``pix_*`` are on the east edge, APB and test pins on the south edge. From release 1.4 the floorplan places each pin where release 1.3 has it, from a table generated from that layout (``flow/pins.tcl``), because the pin placer's choice within a band changes with the netlist and chip integration keeps the pins of the first release.
 
 Power grid
 ~~~~~~~~~~

@@ -134,27 +134,10 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
 # PINS
-set gap_left [expr {$core_left + $row_width}]
-set gap_right [lindex $column_x 1]
-
-proc pin_range {edge range} {
-  lassign $range low high
-  format "%s:%.2f-%.2f" $edge [expr {$low + 5.0}] [expr {$high - 5.0}]
-}
-
-set_io_pin_constraint -region [pin_range left [list [expr {$north_inner_y + $row_height}] $north_outer_y]] \
-  -pin_names [get_ports {row0_*}]
-set_io_pin_constraint -region [pin_range left [list [expr {$south_outer_y + $row_height}] $south_inner_y]] \
-  -pin_names [get_ports {row1_*}]
-set_io_pin_constraint -region [pin_range left [list [expr {$vector_lower_y + $vector_height}] $vector_upper_y]] \
-  -pin_names [get_ports {vec_*}]
-set_io_pin_constraint -region [pin_range left [list [expr {$vector_upper_y + $vector_height + $macro_halo_y}] $band_top]] \
-  -pin_names [get_ports {clk rst_n tc_*}]
-set_io_pin_constraint -region [pin_range right [list $band_bottom $band_top]] \
-  -pin_names [get_ports {pix_*}]
-set_io_pin_constraint -region [pin_range bottom [list $gap_left $gap_right]] \
-  -pin_names [get_ports {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr scan_en test_mode scan_in* scan_out*}]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
+# The pins keep the places that chip integration has, from release 1.2 on. The pin placer's choice within each
+# edge band depends on the netlist, so the places are a table generated from the released layout, and the floorplan
+# check holds every pin to its band and to its place in the table.
+source flow/pins.tcl
 
 write_db $::env(FLOW_OUT)/floorplan.odb
 write_def $::env(FLOW_OUT)/floorplan.def

@@ -204,15 +204,34 @@ def read_def(path):
     return layout
 
 
+def read_pin_table(path, dbu):
+    table = {}
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            stripped = line.strip()
+            if not stripped or stripped.startswith("#"):
+                continue
+            match = re.fullmatch(r"place_pin -pin_name \{(\S+)\} -layer (\S+) -location \{(\S+) (\S+)\} "
+                                 r"-pin_size \{\S+ \S+\} -placed_status", stripped)
+            if not match:
+                raise CheckError(f"{path}:{number}: unparsed pin place: {stripped[:80]}")
+            name, layer, x, y = match.groups()
+            table[name] = (layer, round(float(x) * dbu), round(float(y) * dbu))
+    if not table:
+        raise CheckError(f"{path} places no pin")
+    return table
+
+
 def unescape(name):
     return name.replace("\\", "")
 
 
 # CHECKS
 class Checker:
-    def __init__(self, settings, layout, start, macros, patch=None):
+    def __init__(self, settings, layout, start, macros, patch=None, pin_table=None):
         self.settings = settings
         self.patch = patch
+        self.pin_table = pin_table
         self.layout = layout
         self.start = start
         self.macros = macros
@@ -429,6 +448,32 @@ class Checker:
                     + (f" ({len(misplaced)} not, such as {misplaced[0]})" if misplaced else ""))
         self.expect(layers <= set(SIGNAL_LAYERS), f"signal pins on {sorted(layers)}, within Metal1 to Metal5")
 
+    def check_pin_table(self):
+        if self.pin_table is None:
+            raise CheckError("no pin table given")
+        path, table = self.pin_table
+        moved = []
+        for name, pin in self.layout["pins"].items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            bare = unescape(name)
+            if bare not in table:
+                moved.append(f"{bare} is not in the table")
+                continue
+            layer, x, y = table[bare]
+            if len(pin["ports"]) != 1:
+                moved.append(f"{bare} has {len(pin['ports'])} shapes")
+                continue
+            placed_layer, placed_x, placed_y = pin["ports"][0]
+            if placed_layer != layer or abs(placed_x - x) > 1 or abs(placed_y - y) > 1:
+                moved.append(f"{bare} on {placed_layer} at ({placed_x / self.dbu:.3f}, {placed_y / self.dbu:.3f}) um, "
+                             f"not on {layer} at ({x / self.dbu:.3f}, {y / self.dbu:.3f}) um")
+        signal = sum(1 for pin in self.layout["pins"].values() if pin["use"] not in ("POWER", "GROUND"))
+        missing = len(table) - signal
+        self.expect(not moved and missing == 0, f"every signal pin at its place in {path}, {len(table)} in the table"
+                    + (f" ({len(moved)} not, such as {moved[0]})" if moved else "")
+                    + (f" ({missing} of the table's pins missing)" if missing else ""))
+
     def check_taps(self):
         x1, y1, x2, y2 = self.layout["die"]
         width = x2 - x1
@@ -638,6 +683,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF right after the scan swap, for the starting utilization")
     parser.add_argument("--settings", required=True, help="the flow's settings")
     parser.add_argument("--patch", help="ECO patch file, whose used spare flops belong on the scan chains")
+    parser.add_argument("--pins", required=True, help="the floorplan's table of pin places")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -648,13 +694,16 @@ def main():
         os.path.join(kit, "sg13g2_sram", "lef", settings["vector_macro"] + ".lef"),
     ])
     patch = read_patch(args.patch) if args.patch else None
-    checker = Checker(settings, read_def(args.placed), read_def(args.start), macros, patch)
+    layout = read_def(args.placed)
+    pin_table = (args.pins, read_pin_table(args.pins, layout["dbu"]))
+    checker = Checker(settings, layout, read_def(args.start), macros, patch, pin_table)
     steps = {
         "outline": checker.check_outline,
         "utilization": checker.check_utilization,
         "macros": checker.check_macros,
         "halos": checker.check_halos,
         "pins": checker.check_pins,
+        "pin places": checker.check_pin_table,
         "taps": checker.check_taps,
         "routing layers": checker.check_routing_layers,
         "scan": checker.check_scan,

@@ -3,7 +3,7 @@ set -u
 out=${1:-build/tests}
 mkdir -p "$out"
 report=$out/check_floorplan_wrong.txt
-python3 scripts/check_floorplan.py --settings flow/settings.tcl --start tests/cases/floorplan_wrong.def \
+python3 scripts/check_floorplan.py --settings flow/settings.tcl --pins flow/pins.tcl --start tests/cases/floorplan_wrong.def \
   tests/cases/floorplan_wrong.def > "$report" 2>&1
 status=$?
 passed=0
@@ -31,6 +31,7 @@ expect "FAIL  six row macros in each frame and four vector macros"
 expect "FAIL  no cell within 20 um beside or 5 um above or below a macro"
 expect "FAIL  every signal pin on its edge and band (1 not, such as clk on the south edge, not the west)"
 expect "FAIL  signal pins on ['Metal2', 'TopMetal1'], within Metal1 to Metal5"
+expect "FAIL  every signal pin at its place in flow/pins.tcl, 297 in the table (2 not, such as clk on Metal2 at (750.000, 0.000) um, not on Metal3 at (0.360, 1107.960) um) (295 of the table's pins missing)"
 expect "FAIL  VDD has five taps, all on TopMetal2"
 expect "FAIL  every flop is a sg13g2_sdfrbp_1 (u_flop is not)"
 expect "FAIL  0 chains in clk and 0 in pclk (7 and 1 wanted)"

@@ -29,8 +29,8 @@ list() {
 
 floorplan() {
   name=$1
-  python3 scripts/check_floorplan.py --settings flow/settings.tcl --start "$build/scan_swap.def" "$2" \
-    > "$out/$name.txt" 2>&1
+  python3 scripts/check_floorplan.py --settings flow/settings.tcl --pins flow/pins.tcl --start "$build/scan_swap.def" \
+    "$2" > "$out/$name.txt" 2>&1
 }
 
 # LIST
@@ -123,8 +123,8 @@ list_patch() {
 
 floorplan_patch() {
   name=$1
-  python3 scripts/check_floorplan.py --settings flow/settings.tcl --start "$build/scan_swap.def" --patch "$2" "$3" \
-    > "$out/$name.txt" 2>&1
+  python3 scripts/check_floorplan.py --settings flow/settings.tcl --pins flow/pins.tcl --start "$build/scan_swap.def" \
+    --patch "$2" "$3" > "$out/$name.txt" 2>&1
 }
 
 list_patch patch_pass "$patch" "$out/eco.def"
