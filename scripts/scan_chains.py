@@ -16,6 +16,10 @@ def read_netlist(path):
         sys.exit(f"scan_chains: no cells in {path}")
     loads = defaultdict(list)
     outputs = {}
+
+    # The netlist ties an output port to a net of another name by an assign, which passes the shift data too
+    for port, net in re.findall(r"\n\s*assign\s+(\\\S+ |\S+)\s*=\s*(\\\S+ |\S+)\s*;", text):
+        loads[net.strip().lstrip("\\")].append((port.strip().lstrip("\\"), "assign", "A"))
     for master, name, body in cells:
         name = name.strip().lstrip("\\")
         pins = {pin: net.strip().lstrip("\\").strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}
@@ -33,6 +37,11 @@ def output_of(pins):
     return pins.get("X", pins.get("Y"))
 
 
+def port_of(net, loads):
+    assigned = [name for name, master, _ in loads.get(net, []) if master == "assign"]
+    return assigned[0] if len(assigned) == 1 else net
+
+
 def passes(name, master, pin, cells):
     # Buffers, inverters and hold cells pass the shift data, and so does a multiplexer whose select sits on a
     # tie-low cell's net, through A0.
@@ -45,7 +54,7 @@ def passes(name, master, pin, cells):
 
 
 def reaches_chain(net, index, cells, loads, depth=8):
-    if net == f"scan_out[{index}]":
+    if port_of(net, loads) == f"scan_out[{index}]":
         return True
     for name, master, pin in loads.get(net, []):
         if master == SCAN_FLOP and pin == "SCD":
@@ -60,7 +69,7 @@ def trace(index, cells, loads, limit):
     net = f"scan_in[{index}]"
     flops = []
     while len(flops) <= limit:
-        if net == f"scan_out[{index}]":
+        if port_of(net, loads) == f"scan_out[{index}]":
             return flops
         followers = [(name, master, pin) for name, master, pin in loads.get(net, [])
                      if (master == SCAN_FLOP and pin == "SCD")
