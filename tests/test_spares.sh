@@ -67,7 +67,7 @@ expect scan_clock 1 $? "(1 pins not, such as spare_channel_5_sdfrbp_1/CLK)"
 
 # PATCH
 # The good case applies tests/cases/eco_spares.eco by hand to a copy of the final layout, edit by edit, so
-# that it does not lean on the checks' own reading of the patch. Its nets are those of release 1.2.
+# that it does not lean on the checks' own reading of the patch. Its nets are those of release 1.4.
 patch=tests/cases/eco_spares.eco
 cat > "$out/apply.py" <<'END'
 import re
@@ -84,27 +84,27 @@ def once(old, new):
 
 
 flop = "spare_line_control_0_sdfrbp_0"
-register = r"u_line_ctrl.cfg\[54\]$_DFF_PP0_"
+register = r"u_line_ctrl.cfg\[55\]$_DFF_PP0_"
 once(f"- {flop} sg13g2_sdfrbp_1 ", f"- {register} sg13g2_sdfrbp_1 ")
 for pin in ("CLK", "RESET_B", "SCE", "SCD", "D"):
     once(f" ( {flop} {pin} )", "")
 for pin in ("A0", "A1", "S"):
     once(f" ( spare_line_control_0_mux2_0 {pin} )", "")
 once(" ( spare_line_control_0_nor2_0 A )", "")
-once(r" ( u_bilinear_next.info_entry\[31\]$_DFFE_PP_ SCD )", "")
-once(" ( _37751_ B1 )", "")
-for net, instance, pin in (("clknet_leaf_10__00899_", register, "CLK"),
-                           ("net10640", register, "RESET_B"),
-                           ("net9584", register, "SCE"),
-                           (r"u_bilinear_next.info_entry\[19\]", register, "SCD"),
-                           (r"u_cfg_cdc.cfg_data\[53\]", "spare_line_control_0_mux2_0", "A1"),
-                           (r"u_line_ctrl.cfg\[53\]", "spare_line_control_0_mux2_0", "S")):
+once(r" ( u_line_ctrl.u_rx_row1.row_index\[7\]$_DFFE_PP0P_ SCD )", "")
+once(" ( _43264_ B1 )", "")
+for net, instance, pin in (("clknet_leaf_14__00899_", register, "CLK"),
+                           ("net10863", register, "RESET_B"),
+                           ("net8995", register, "SCE"),
+                           (r"u_line_ctrl.u_rx_row1.complete_delay\[0\]", register, "SCD"),
+                           (r"u_cfg_cdc.cfg_data\[54\]", "spare_line_control_0_mux2_0", "A1"),
+                           (r"u_line_ctrl.cfg\[54\]", "spare_line_control_0_mux2_0", "S")):
     once(f"\n    - {net} (", f"\n    - {net} ( {instance} {pin} ) (")
 added = {
     "eco_force_blend": [(register, "Q"), ("spare_line_control_0_mux2_0", "A0"), ("spare_line_control_0_nor2_0", "A"),
-                        (r"u_bilinear_next.info_entry\[31\]$_DFFE_PP_", "SCD")],
+                        (r"u_line_ctrl.u_rx_row1.row_index\[7\]$_DFFE_PP0P_", "SCD")],
     "eco_force_blend_next": [("spare_line_control_0_mux2_0", "X"), (register, "D")],
-    "eco_force_blend_n": [("spare_line_control_0_nor2_0", "Y"), ("_37751_", "B1")],
+    "eco_force_blend_n": [("spare_line_control_0_nor2_0", "Y"), ("_43264_", "B1")],
 }
 count = int(re.search(r"^NETS (\d+) ;", text, re.M).group(1))
 nets = "".join(f"    - {net} " + " ".join(f"( {i} {p} )" for i, p in pins) + " + USE SIGNAL ;\n"
@@ -137,17 +137,17 @@ fi
 list_patch patch_unapplied "$patch" "$build/final/mci.def"
 expect patch_unapplied 1 $? "spare_line_control_0_mux2_0/A0 is on spare_line_control_0_tie_5, not on eco_force_blend"
 
-sed 's/^use spare_line_control_0_nor2_0 /use _37750_ /' "$patch" > "$out/not_spare.eco"
+sed 's/^use spare_line_control_0_nor2_0 /use _43263_ /' "$patch" > "$out/not_spare.eco"
 list_patch patch_not_spare "$out/not_spare.eco" "$out/eco.def"
-expect patch_not_spare 1 $? "_37750_ is no spare of the plan's count"
+expect patch_not_spare 1 $? "_43263_ is no spare of the plan's count"
 
-sed 's/A1=u_cfg_cdc.cfg_data\[53\]/A1=u_cfg_cdc.cfg_data[52]/' "$patch" > "$out/wrong_net.eco"
+sed 's/A1=u_cfg_cdc.cfg_data\[54\]/A1=u_cfg_cdc.cfg_data[53]/' "$patch" > "$out/wrong_net.eco"
 list_patch patch_wrong_net "$out/wrong_net.eco" "$out/eco.def"
-expect patch_wrong_net 1 $? 'spare_line_control_0_mux2_0/A1 is on u_cfg_cdc.cfg_data\[53\], not on u_cfg_cdc.cfg_data[52]'
+expect patch_wrong_net 1 $? 'spare_line_control_0_mux2_0/A1 is on u_cfg_cdc.cfg_data\[54\], not on u_cfg_cdc.cfg_data[53]'
 
-sed '/^ *- u_line_ctrl.cfg\\\[54\\\]\$_DFF_PP0_ /s/ N ;$/ FN ;/' "$out/eco.def" > "$out/turned.def"
+sed '/^ *- u_line_ctrl.cfg\\\[55\\\]\$_DFF_PP0_ /s/ N ;$/ FN ;/' "$out/eco.def" > "$out/turned.def"
 list_patch patch_turned "$patch" "$out/turned.def"
-expect patch_turned 1 $? 'u_line_ctrl.cfg[54]$_DFF_PP0_ is turned from N to FN after detailed placement'
+expect patch_turned 1 $? 'u_line_ctrl.cfg[55]$_DFF_PP0_ is turned from N to FN after detailed placement'
 
 sed 's/ Q_N=-//' "$patch" > "$out/pin_missing.eco"
 list_patch patch_pin_missing "$out/pin_missing.eco" "$out/eco.def"
@@ -172,7 +172,7 @@ floorplan_patch scan_patch_unstitched "$patch" "$build/final/mci.def"
 expect scan_patch_unstitched 1 $? "FAIL  1 used spare flops are on a chain (spare_line_control_0_sdfrbp_0 is not)"
 
 floorplan_patch scan_patch_not_spare "$out/not_spare.eco" "$out/eco.def"
-expect scan_patch_not_spare 1 $? "(_37750_ is no spare)"
+expect scan_patch_not_spare 1 $? "(_43263_ is no spare)"
 
 rm -f "$out"/*.def
 echo "spares: $passed passed, $failed failed"
