@@ -366,7 +366,7 @@ The timed test (``tests/cdc/mci_cfg_cdc_timed_tb.sv``, ``make cdc-timed``) model
 Review of the dropped-commit report
 -----------------------------------
 
-Release 1.4 closes T-3 and T-12 in ``mci_cfg_cdc`` with three additions (five flops):
+Release 1.4 closes T-3 and T-12 in ``mci_cfg_cdc`` with three additions (seven flops):
 
 * ``core_ready``, a ``clk`` flop that the core reset clears and that is set at every edge, is synchronized to ``pclk``. It is low for at least four ``clk`` cycles (34.8 ns) per core reset, so a ``pclk`` edge always sees it.
 * ``STATUS.DROPPED`` is set when the APB side sees the core in reset after the last accepted commit's transfer has ended (``delivered``). It is cleared by the next accepted ``COMMIT`` and by ``presetn``.
