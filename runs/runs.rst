@@ -160,11 +160,11 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 846,263
    * - :doc:`r17-release`
-     - 6cd52bb (flow files)
-     - release 1.4 trial layout, sign-off slack and electrical only, not signed off
-     - +1.153
+     - 7d5be99
+     - release 1.4 on new base layers, whole sign-off and ``--release``, PASS; reset timing into ``scan_out[0]`` missed
+     - +1.100
      - 0
-     - +0.094
-     - 24 edges
-     - not run (router 0)
-     - not measured
+     - +0.091
+     - 30 edges
+     - 0
+     - 851,663
