@@ -87,7 +87,7 @@ Release sign-off
    * - ``make views test-compare-views`` in the ``--release`` clone, against that run's sign-off (535 s)
      - Read-back 19 of 19. Every port arc within 30 ps of flat timing (worst 17.6 ps, ``pwrite`` hold, typical) and within 100 ps of sign-off (worst 73.2 ps, ``rst_n`` setup, slow). The fast corner's early clock-to-output reads at most 15.2 ps later than sign-off. The comparison's test passed 12 of 12.
    * - CI from an empty folder on de1d242 (empty HOME, bare environment)
-     - ``ci: 11 passed, 0 failed`` in 597 s. The run on 2618b41 before it failed at the last step (below).
+     - ``ci: 11 passed, 0 failed`` in 597 s, and again on 5662490 in 639 s. The run on 2618b41 before them failed at the last step (below).
 
 The flow reproduced: the trial in a worktree, the recorded run and the ``--release`` clone each gave final DEF ced8ea9e8d9eb8df.
 
@@ -212,5 +212,6 @@ What ran and what did not
 
 * Ran: everything above, the timed tests and their mutants, the whole-block bench, sign-off's recorded and release runs, the own checks, slews, worst paths and the virus ratio on the release layout, the rebuild of release 1.3, and CI from an empty folder.
 * Missed: the reset timing into ``scan_out[0]``.
+* Not measured again: the reset-tree delays of the timed transfer test, which are release 1.2's.
 * Not run on the release layout: the ECO stage's scratch patch and mask comparison, which ran on the trial layout of c2b1924.
 * ``signoff/pending`` keeps its one ``tool:`` row. Tried again on signoff 1.6d with a trial layout of the release 1.4 RTL: with the ``-clock_path`` limit lowered to 0.05 ns on both clocks in a copy of the electrical check's own session, its slew report still listed no clock pin (only ``rebuffer14376/A`` against 0.55 ns). ``make slew-report`` stands in for it, with a worst clock slew of 0.272 ns.
