@@ -77,7 +77,7 @@ cts: $(BUILD)/clock_tree.odb
 
 $(BUILD)/clock_tree.stamp: $(BUILD)/detail_place.odb FORCE
 	@$(STAMP) $@ $(BUILD)/detail_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/clock_tree.tcl $(wildcard $(HOOKS)/clock_tree*.tcl) \
-	  $(wildcard $(HOOKS)/repair*.tcl) scripts/check_trees.tcl scripts/macro_clocks.tcl $(LAYOUT_COMMON)
+	  $(wildcard $(HOOKS)/repair*.tcl) scripts/check_trees.tcl scripts/macro_clocks.tcl flow/reset_paths.tcl $(LAYOUT_COMMON)
 
 $(BUILD)/clock_tree.odb: $(BUILD)/clock_tree.stamp
 	@FLOW_IN=$(BUILD)/detail_place.odb FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_HOOKS=$(HOOKS) FLOW_CORNERS="slow fast" \
@@ -90,7 +90,7 @@ route: detail_route
 
 $(BUILD)/global_route.stamp: $(BUILD)/clock_tree.odb FORCE
 	@$(STAMP) $@ $(BUILD)/clock_tree.odb $(FUNC_SDC) $(SHIFT_SDC) flow/global_route.tcl $(wildcard $(HOOKS)/repair*.tcl) \
-	  $(LAYOUT_COMMON)
+	  flow/reset_paths.tcl $(LAYOUT_COMMON)
 
 $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 	@FLOW_IN=$(BUILD)/clock_tree.odb FLOW_SDC=$(FUNC_SDC) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_CORNERS="slow fast" \
@@ -125,7 +125,7 @@ eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.stamp: $(BUILD)/detail_route.odb FORCE
 	@$(STAMP) $@ $(BUILD)/detail_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/eco.tcl scripts/routed_parasitics.tcl \
-	  scripts/check_trees.tcl $(wildcard $(HOOKS)/repair*.tcl) $(LAYOUT_COMMON)
+	  scripts/check_trees.tcl $(wildcard $(HOOKS)/repair*.tcl) flow/reset_paths.tcl $(LAYOUT_COMMON)
 
 $(BUILD)/eco.odb: $(BUILD)/eco.stamp
 	@FLOW_IN=$(BUILD)/detail_route.odb FLOW_SPEF=$(BUILD)/detail_route.spef FLOW_SDC=$(FUNC_SDC) \

@@ -106,6 +106,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Port budgets now count from the mean clock arrival at the registers, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source flow/reset_paths.tcl
 estimate_parasitics -placement
 
 # REPAIR
@@ -122,6 +123,12 @@ repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 read_sdc $::env(FLOW_SHIFT_SDC)
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 read_sdc $::env(FLOW_SDC)
+source flow/reset_paths.tcl
+# Hold repair under the shift constraints does not see the reset assertion paths, which only the functional
+# constraints time, and a delay that it adds on a scan output's wire lies on the reset path to that output too.
+# Functional setup repair therefore runs again for what it broke, and functional hold repair for what that changed.
+repair_timing -setup {*}$repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 detailed_placement
 check_placement -verbose
 

@@ -4,6 +4,7 @@ source flow/libraries.tcl
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source flow/reset_paths.tcl
 source $platform/setRC.tcl
 
 # ROUTING RESOURCES
@@ -48,6 +49,12 @@ repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 read_sdc $::env(FLOW_SHIFT_SDC)
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 read_sdc $::env(FLOW_SDC)
+source flow/reset_paths.tcl
+# Hold repair under the shift constraints does not see the reset assertion paths, which only the functional
+# constraints time, and a delay that it adds on a scan output's wire lies on the reset path to that output too.
+# Functional setup repair therefore runs again for what it broke, and functional hold repair for what that changed.
+repair_timing -setup {*}$repair_options
+repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 detailed_placement
 file delete -force $congestion_report
 global_route -end_incremental -allow_congestion
