@@ -94,7 +94,7 @@ once(" ( spare_line_control_0_nor2_0 A )", "")
 once(r" ( u_line_ctrl.u_rx_row1.row_index\[7\]$_DFFE_PP0P_ SCD )", "")
 once(" ( _43264_ B1 )", "")
 for net, instance, pin in (("clknet_leaf_14__00899_", register, "CLK"),
-                           ("net10863", register, "RESET_B"),
+                           ("net10865", register, "RESET_B"),
                            ("net8995", register, "SCE"),
                            (r"u_line_ctrl.u_rx_row1.complete_delay\[0\]", register, "SCD"),
                            (r"u_cfg_cdc.cfg_data\[54\]", "spare_line_control_0_mux2_0", "A1"),
