@@ -307,6 +307,11 @@ Clock trees
 
 Each clock port drives a short stub into one ``sg13g2_buf_16`` placed and fixed beside its pin, and the tree is grown from that buffer's output. The chip's tree then sees one small, known load at each clock pin, and the timing views carry no long wire inside their clock arcs. Leaf clusters hold at most 8 sinks within 60 um, the fanout limit of the cell Liberty. Tree cells stand at most 600 um apart, because the tree builder aims its slew only at the register pins and longer upper nets broke the 0.30 ns clock slew limit. Skew is held to 0.15 ns in the builder, with the macro clock pins balanced against their read registers.
 
+Reset tree
+~~~~~~~~~~
+
+The core reset leaves ``mci_reset_sync`` and the test-mode multiplexer and reaches about 7,000 clear pins through a buffer tree that the flow's design-rule repair builds. The timer leaves the flops' clear arcs out by default, and sign-off's timing does too, so the paths that a reset assertion starts through a clear pin to the outputs, the clock gates' enables and the macro pins are timed only where the project asks for it. From the clock tree on, the flow's repairs time them (``flow/reset_paths.tcl``), with the flops' data pins left out because a flop is held clear during a reset or holds data that the logic does not use until new data replaces it. Setup repair then works on the tree where these paths are late, and hold repair keeps their setup slack. Hold repair under the shift constraints cannot see them, so functional setup and hold repair run once more after it. ``make reset-timing`` checks the outputs on the final layout (design review R2-4).
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
