@@ -102,7 +102,7 @@ The covering runs are the testbench runs named by their plusargs (``+test=NAME``
    * - R2-4
      - Asynchronous assertion of ``rst_n`` changes ready and valid outputs inside the setup window of neighbours that keep running.
      - serious
-     - In operation both resets are asserted and released synchronously to their own clock, with an input delay. The reset synchronizers sample the pin, and the port registers are cleared by the pin at the first edge that samples it low, so outputs change only at clock edges. The first layout with asynchronous assertion missed the output budgets by up to 4.03 ns through the clear pins, which sign-off's timer does not follow by default.
+     - In operation both resets are asserted and released synchronously to their own clock, with an input delay. The reset synchronizers sample the pin, and the port registers are cleared by the pin at the first edge that samples it low, so outputs change only at clock edges. The first layout with asynchronous assertion missed the output budgets by up to 4.03 ns through the clear pins, which sign-off's timer does not follow by default. Release 1.4's first layout missed the check by 1.106 ns into ``scan_out[0]``, because the flow's repairs did not time these paths either. They do from the clock tree on since then (the plan, section Reset tree).
      - ``make reset-timing`` (clear arcs enabled, paths from the reset pins and to the outputs), ``+test=reset``, ``+test=presetn``
    * - R3-1
      - The plan's four words per footprint requester (pair in use and pair for the next block) need a scheduler that tracks each pixel's words, and its worst case was not shown.
