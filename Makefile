@@ -219,7 +219,7 @@ signoff: all
 	$(MAKE) mutant-list own-checks slew-report power-ratio-final path-groups handoff-figures views test-compare-views
 
 # Drawn mutants and their verdicts, against those of the last release
-MUTANT_BASE ?= runs/excerpts/r17-mutants.tsv
+MUTANT_BASE ?= runs/excerpts/r18-mutants.tsv
 
 .PHONY: mutant-list test-mutant-list mutant-random-init
 
