@@ -88,7 +88,7 @@ The flow gave final DEF e01c903be9511a29 in the working tree (three times), in t
 Views: ``pwrite`` hold missed
 -----------------------------
 
-The views' comparison holds every port arc of the timing views within 30 ps of flat timing on the same parasitics. On this layout the hold arc of ``pwrite`` at the slow corner asks -3.5 ps where the flat netlist asks -43.5 ps, so the view is 40.0 ps pessimistic: a chip built on it keeps 40 ps more hold at ``pwrite`` than it needs, and none less. The worst flat hold ends of ``pwrite`` are the APB shadow registers and the enables of the APB register file's clock gates. Which end and which slews set the view's arc was not traced in this session, and no change to the views or the layout was tried. The check stays as it is and the miss is open (README, Open and weak points).
+The views' comparison holds every port arc of the timing views within 30 ps of flat timing on the same parasitics. On this layout the hold arc of ``pwrite`` at the slow corner asks -3.5 ps where the flat netlist asks -43.5 ps, so the view is 40.0 ps pessimistic: a chip built on it keeps 40 ps more hold at ``pwrite`` than it needs, and none less. The worst flat hold ends of ``pwrite`` are the APB shadow registers and the enables of the APB register file's clock gates. The three gaps are close to 5% of ``pclk``'s mean insertion at the port registers (0.821, 0.522 and 0.351 ns give 41.1, 26.1 and 17.6 ps, against 40.0, 26.3 and 18.3 ps at the slow, typical and fast corners), which points at the 5% clock-path derate counted on one side of the comparison and not on the other for the end that sets this arc. That reading is arithmetic only: which end and which slews set the view's arc was not traced in this session, and no change to the views or the layout was tried. The check stays as it is and the miss is open (README, Open and weak points).
 
 Figures against releases 1.2 and 1.4's first layout
 ----------------------------------------------------
