@@ -81,7 +81,7 @@ Release sign-off
    * - ``make views test-compare-views VIEWS_SIGNOFF=build/signoff-release`` in the ``--release`` clone (570 s, then 35 s)
      - Read-back 19 of 19. **The comparison failed** on one arc: ``FAIL slow pwrite hold or removal: view -0.0035 ns, flat -0.0435 ns``, 40.0 ps against the 30 ps bound (26.3 ps typical, 18.3 ps fast; r17's worst was 17.6 ps at this arc, typical). Every other port arc is within 30 ps of flat timing (next worst 4.5 ps), and every arc within 100 ps of sign-off (worst 73.6 ps, ``pix_data[14]`` clock-to-output, slow). The comparison's test gave 11 of 12: its good case, which runs the comparison on these views, fails with it.
    * - CI (``.ci/run``) in a fresh clone of d9e2a51 with an empty build folder, empty HOME, bare environment
-     - ``ci: 11 passed, 0 failed`` in 756 s. Its routed layout had the same final DEF.
+     - ``ci: 11 passed, 0 failed`` in 756 s. Its routed layout had the same final DEF. Again on 99b1b0e, the record commit: 11 passed, 0 failed in 618 s.
 
 The flow gave final DEF e01c903be9511a29 in the working tree (three times), in the trial folder, in the recorded run, in the ``--release`` clone and in CI.
 
