@@ -11,7 +11,7 @@ VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/mci_$(corner).lib)
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/mci_$(corner).spef)
 VIEW_FILES = $(VIEWS_OUT)/mci.lef $(VIEW_LIBS) $(VIEWS_OUT)/mci.v $(VIEW_SPEFS) $(VIEWS_OUT)/mci.sdc \
   $(VIEWS_OUT)/mci_shift.sdc $(VIEWS_OUT)/mci.gds
-VIEW_SCRIPTS = flow/views.tcl flow/settings.tcl /opt/signoff/sdc.tcl
+VIEW_SCRIPTS = flow/views.tcl flow/settings.tcl /opt/signoff/sdc.tcl $(wildcard $(HOOKS)/views*.tcl)
 view_role = $(firstword $(subst _, ,$(1)))
 
 # Corner parasitics are one extraction with the capacitance scaled, as sign-off sets its corners (maximum RC at
@@ -59,7 +59,8 @@ $(VIEWS_OUT)/mci_%.lib: $(VIEWS_IN)/mci.def $(VIEWS_OUT)/mci_%.spef $(VIEWS_WORK
 	@mkdir -p $(VIEWS_OUT)
 	@FLOW_IN=$(VIEWS_IN)/mci.odb FLOW_SPEFS="$(call view_role,$*) $(VIEWS_OUT)/mci_$*.spef" \
 	  FLOW_SDC=$(VIEWS_WORK)/mci_func_views.sdc FLOW_CORNERS=$(call view_role,$*) FLOW_LIB=$@ \
-	  FLOW_THREADS=$(VIEWS_THREADS) $(RUN) views_$* $(VIEWS_LOGS)/views_$*.log $(LAYOUT) flow/views.tcl
+	  FLOW_THREADS=$(VIEWS_THREADS) FLOW_HOOKS=$(HOOKS) \
+	  $(RUN) views_$* $(VIEWS_LOGS)/views_$*.log $(LAYOUT) flow/views.tcl
 	$(call check_view_log,$(VIEWS_LOGS)/views_$*.log)
 
 # The abstract and the constraints come from one session with the corners of the layout stages. The written
@@ -71,7 +72,7 @@ $(VIEWS_OUT)/mci.lef $(VIEWS_OUT)/mci.sdc &: $(VIEWS_IN)/mci.def $(VIEWS_OUT)/mc
 	@FLOW_IN=$(VIEWS_IN)/mci.odb FLOW_SDC=$(FUNC_SDC) FLOW_CORNERS="slow fast" \
 	  FLOW_SPEFS="slow $(VIEWS_OUT)/mci_slow_1p08V_125C.spef fast $(VIEWS_OUT)/mci_fast_1p32V_m40C.spef" \
 	  FLOW_LEF=$(VIEWS_OUT)/mci.lef FLOW_SDC_OUT=$(VIEWS_WORK)/mci_written.sdc FLOW_THREADS=$(VIEWS_THREADS) \
-	  $(RUN) views_abstract $(VIEWS_LOGS)/views_abstract.log $(LAYOUT) flow/views.tcl
+	  FLOW_HOOKS=$(HOOKS) $(RUN) views_abstract $(VIEWS_LOGS)/views_abstract.log $(LAYOUT) flow/views.tcl
 	$(call check_view_log,$(VIEWS_LOGS)/views_abstract.log)
 	sed 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(VIEWS_WORK)/mci_written.sdc > $(VIEWS_OUT)/mci.sdc
 
@@ -82,7 +83,7 @@ $(VIEWS_OUT)/mci_shift.sdc: $(VIEWS_IN)/mci.def $(VIEWS_OUT)/mci_slow_1p08V_125C
 	@FLOW_IN=$(VIEWS_IN)/mci.odb FLOW_SDC=$(SHIFT_SDC) FLOW_CORNERS="slow fast" \
 	  FLOW_SPEFS="slow $(VIEWS_OUT)/mci_slow_1p08V_125C.spef fast $(VIEWS_OUT)/mci_fast_1p32V_m40C.spef" \
 	  FLOW_SDC_OUT=$(VIEWS_WORK)/mci_shift_written.sdc FLOW_THREADS=$(VIEWS_THREADS) \
-	  $(RUN) views_shift $(VIEWS_LOGS)/views_shift.log $(LAYOUT) flow/views.tcl
+	  FLOW_HOOKS=$(HOOKS) $(RUN) views_shift $(VIEWS_LOGS)/views_shift.log $(LAYOUT) flow/views.tcl
 	$(call check_view_log,$(VIEWS_LOGS)/views_shift.log)
 	sed 's/^set_driving_cell -library [^ ]* /set_driving_cell /' $(VIEWS_WORK)/mci_shift_written.sdc > $@
 
@@ -159,7 +160,7 @@ $(VIEWS_WORK)/tests/mci_fast_on_typ.lib: $(VIEWS_IN)/mci.def $(VIEWS_OUT)/mci_ty
 	@mkdir -p $(@D)
 	@FLOW_IN=$(VIEWS_IN)/mci.odb FLOW_SPEFS="fast $(VIEWS_OUT)/mci_typ_1p20V_25C.spef" \
 	  FLOW_SDC=$(VIEWS_WORK)/mci_func_views.sdc FLOW_CORNERS=fast FLOW_LIB=$@ FLOW_THREADS=$(VIEWS_THREADS) \
-	  $(RUN) views_fast_on_typ $(VIEWS_LOGS)/views_fast_on_typ.log $(LAYOUT) flow/views.tcl
+	  FLOW_HOOKS=$(HOOKS) $(RUN) views_fast_on_typ $(VIEWS_LOGS)/views_fast_on_typ.log $(LAYOUT) flow/views.tcl
 	$(call check_view_log,$(VIEWS_LOGS)/views_fast_on_typ.log)
 
 test-compare-views: $(VIEW_FILES) $(VIEW_PORT_TIMING) $(VIEWS_WORK)/tests/mci_fast_on_typ.lib \

@@ -36,6 +36,15 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
+# The hooks set how the timer reads the netlist, so that the views time the block as sign-off's timer does. The
+# comparison with the flat timing (compare-views) fails where they do not.
+if {![info exists ::env(FLOW_HOOKS)]} {
+  error "views: FLOW_HOOKS is not set"
+}
+foreach hook [lsort [glob -nocomplain -directory $::env(FLOW_HOOKS) views*.tcl]] {
+  source $hook
+}
+
 foreach corner $corners {
   set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
   puts [format "views: corner %s setup_wns_ns %.3f hold_wns_ns %.3f" $corner \
