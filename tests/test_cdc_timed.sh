@@ -16,18 +16,20 @@ if ! command -v "${simulator[0]}" > /dev/null; then
   exit 1
 fi
 
-# Runs the bench on the RTL folder given and leaves the log in the case's folder. The status is 0 for a pass,
-# 1 for a run that ended with failing classes and 2 for a run without a verdict.
+# Runs a bench on the RTL folder given and leaves the log in the case's folder. The bench is that of the
+# configuration transfer unless a top is given. The status is 0 for a pass, 1 for a run that ended with failing
+# classes and 2 for a run without a verdict.
 bench() {
   local name=$1
   local rtl=$2
+  local top=${3:-mci_cfg_cdc_timed_tb}
   local work=$out/$name
   local status
 
   mkdir -p "$work"
   printf '%s\n' "$rtl/mci_pkg.sv" "$rtl/mci_sync.sv" "$rtl/mci_reset_sync.sv" "$rtl/mci_clock_gate.sv" \
-    "$rtl/mci_cfg_cdc.sv" tb/cells/sg13g2_slgcp_1.sv tests/cdc/mci_cfg_cdc_timed_tb.sv > "$work/files.f"
-  timeout "$seconds" "${simulator[@]}" -f "$work/files.f" --top mci_cfg_cdc_timed_tb --seed 1 > "$work/sim.log" 2>&1
+    "$rtl/mci_cfg_cdc.sv" tb/cells/sg13g2_slgcp_1.sv "tests/cdc/$top.sv" > "$work/files.f"
+  timeout "$seconds" "${simulator[@]}" -f "$work/files.f" --top "$top" --seed 1 > "$work/sim.log" 2>&1
   status=$?
   if [ "$status" -eq 124 ]; then
     echo "cdc-timed: $name timed out after $seconds s"
@@ -81,6 +83,41 @@ else
     failed=$((failed + 1))
   elif ! grep -Eq 'cdc-timed: FAIL .*runt acknowledge ended the transfer, reset cycle 0,' "$bad/sim.log"; then
     echo "cdc-timed: the block without the filter fails, but not on the runt acknowledge"
+    failed=$((failed + 1))
+  else
+    passed=$((passed + 1))
+  fi
+fi
+
+# STATUS TRANSFER ON THE TREE'S RTL
+bench status_rtl rtl mci_status_cdc_timed_tb
+if [ $? -eq 0 ]; then
+  passed=$((passed + 1))
+else
+  echo "cdc-timed: the RTL fails the timed status bench"
+  failed=$((failed + 1))
+fi
+
+# STATUS TRANSFER WITHOUT THE STATUS HOLD
+# The core answers a status request again as soon as it leaves reset.
+bad=$out/no_status_hold
+rm -rf "$bad"
+mkdir -p "$bad"
+cp -r rtl "$bad/rtl"
+sed -i "s/ & (status_hold == 3'd0);/;/" "$bad/rtl/mci_cfg_cdc.sv"
+if cmp -s rtl/mci_cfg_cdc.sv "$bad/rtl/mci_cfg_cdc.sv" || grep -q "status_hold == 3'd0" "$bad/rtl/mci_cfg_cdc.sv"; then
+  echo "cdc-timed: the status hold could not be removed from the copy"
+  failed=$((failed + 1))
+else
+  bench no_status_hold "$bad/rtl" mci_status_cdc_timed_tb
+  status=$?
+  if [ "$status" -eq 0 ]; then
+    echo "cdc-timed: the status bench passes the block without the status hold"
+    failed=$((failed + 1))
+  elif [ "$status" -eq 2 ]; then
+    failed=$((failed + 1))
+  elif ! grep -Eq 'cdc-timed: FAIL .*snapshot changed in the pclk period before its load, core reset cycle' "$bad/sim.log"; then
+    echo "cdc-timed: the block without the status hold fails, but not on a changing snapshot"
     failed=$((failed + 1))
   else
     passed=$((passed + 1))
