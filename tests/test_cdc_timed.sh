@@ -17,18 +17,19 @@ if ! command -v "${simulator[0]}" > /dev/null; then
 fi
 
 # Runs a bench on the RTL folder given and leaves the log in the case's folder. The bench is that of the
-# configuration transfer unless a top is given. The status is 0 for a pass, 1 for a run that ended with failing
-# classes and 2 for a run without a verdict.
+# configuration transfer unless a top is given, and a top that wraps another bench names both files. The status
+# is 0 for a pass, 1 for a run that ended with failing classes and 2 for a run without a verdict.
 bench() {
   local name=$1
   local rtl=$2
   local top=${3:-mci_cfg_cdc_timed_tb}
+  local files=${4:-tests/cdc/$top.sv}
   local work=$out/$name
   local status
 
   mkdir -p "$work"
   printf '%s\n' "$rtl/mci_pkg.sv" "$rtl/mci_sync.sv" "$rtl/mci_reset_sync.sv" "$rtl/mci_clock_gate.sv" \
-    "$rtl/mci_cfg_cdc.sv" tb/cells/sg13g2_slgcp_1.sv "tests/cdc/$top.sv" > "$work/files.f"
+    "$rtl/mci_cfg_cdc.sv" tb/cells/sg13g2_slgcp_1.sv $files > "$work/files.f"
   timeout "$seconds" "${simulator[@]}" -f "$work/files.f" --top "$top" --seed 1 > "$work/sim.log" 2>&1
   status=$?
   if [ "$status" -eq 124 ]; then
@@ -87,6 +88,31 @@ else
   else
     passed=$((passed + 1))
   fi
+fi
+
+# THE RELEASE 1.4 LAYOUT'S RESET TREE
+# The same bench with the reset tree of the current layout, on the tree's RTL and without the filter
+layout_files="tests/cdc/mci_cfg_cdc_timed_tb.sv tests/cdc/mci_cfg_cdc_timed_release14_tb.sv"
+bench rtl_release14 rtl mci_cfg_cdc_timed_release14_tb "$layout_files"
+if [ $? -eq 0 ]; then
+  passed=$((passed + 1))
+else
+  echo "cdc-timed: the RTL fails the timed bench with the release 1.4 reset tree"
+  failed=$((failed + 1))
+fi
+if [ -d "$out/no_filter/rtl" ] && ! grep -q 'else if (cfg_ack_taken)' "$out/no_filter/rtl/mci_cfg_cdc.sv"; then
+  bench no_filter_release14 "$out/no_filter/rtl" mci_cfg_cdc_timed_release14_tb "$layout_files"
+  status=$?
+  if [ "$status" -eq 1 ] && grep -Eq 'cdc-timed: FAIL .*runt acknowledge ended the transfer, reset cycle 0,' \
+    "$out/no_filter_release14/sim.log"; then
+    passed=$((passed + 1))
+  else
+    echo "cdc-timed: the block without the filter is not failed on the runt with the release 1.4 reset tree"
+    failed=$((failed + 1))
+  fi
+else
+  echo "cdc-timed: no copy without the filter for the release 1.4 reset tree"
+  failed=$((failed + 1))
 fi
 
 # STATUS TRANSFER ON THE TREE'S RTL
