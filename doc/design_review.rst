@@ -339,12 +339,12 @@ In the table, k is the number of ``clk`` edges from the capture edge E to the ed
      - The status transfer from ``clk`` to ``pclk`` with an acknowledge cut by ``rst_n`` or ``presetn``.
      - minor
      - A cut acknowledge loads a snapshot that is valid and held stable by the status hold, so the status side needs no filter. During a held core reset and for about ten ``clk`` and three ``pclk`` cycles after it, the copy shows values from before the reset, which the interface now states.
-     - Reasoned. The timed bench does not cover the status transfer, and a variant without the status hold survived the reading's bench (the next row).
+     - ``make cdc-timed`` has a timed bench of the status transfer since run r19, with the reset trees of the release 1.4 layout. At each ``pclk`` edge that loads the copy, the snapshot must have been still for a ``pclk`` period and be one that the core captured, and every reset must be followed by fresh loads. The RTL passes it (204,888 trials, 0 failed).
    * - T-9
      - A copy of the transfer block without the status hold after a core reset passed the reading's bench.
      - minor
-     - Not a fault of the fix. The hold needs a timed test of the status transfer, which was not written.
-     - Open, listed in the README
+     - Not a fault of the fix. The timed status bench fails that copy: after a two-cycle core reset the core answers the old request again, and a new capture lands inside the ``pclk`` period before a load (740 of 204,888 trials, run r19).
+     - ``make cdc-timed``. Not covered: both resets together, two resets in one trial, rounds after the first, and a first stage that settles late.
    * - T-10
      - ``BUSY`` lasts 6 to 8 ``pclk`` cycles per commit with the fix, against 5 to 7 before, and up to 10 with a synchronizer that settles late. A single commit gains 0, 1 or 2 cycles depending on the clock phase.
      - minor
