@@ -68,7 +68,7 @@ Views
      - two clocks and a delay on every other port, no sourced file; each mode read by OpenSTA at each corner alone
        with ``check_setup`` clean
 
-The checks are ``make check-views`` and ``make compare-views``, both part of ``make views``. On the release 1.3 layout the read-back passed 19 of 19, every arc lay within 30 ps of flat timing and within 100 ps of sign-off, and the comparison's test passed 12 of 12 once its case of a sign-off run on another layout cleared the hashes of both DEFs that an ECO's run reads (run record "Release 1.3", and below). Release 1.2 gave the same results (run record "Release 1.2").
+The checks are ``make check-views`` and ``make compare-views``, both part of ``make views``. On the release 1.4 layout the read-back passed 19 of 19, every arc lay within 30 ps of flat timing (worst 5.9 ps, a hold arc at the slow corner) and within 100 ps of sign-off, and the comparison's test passed 12 of 12 (run record "r19: release 1.4, views and checks closed"). On the release 1.3 layout the read-back passed 19 of 19, every arc lay within 30 ps of flat timing and within 100 ps of sign-off, and the comparison's test passed 12 of 12 once its case of a sign-off run on another layout cleared the hashes of both DEFs that an ECO's run reads (run record "Release 1.3", and below). Release 1.2 gave the same results (run record "Release 1.2").
 
 Corner parasitics
 ~~~~~~~~~~~~~~~~~
@@ -89,9 +89,11 @@ Checks on the views
 
 ``make compare-views`` holds the port arcs of each timing view to a flat timing of the same netlist, Liberty and corner parasitics in OpenSTA, with the functional constraints as sign-off reads them. A clock-to-output arc, times the derate, is compared with the arrival at the port less the clock's arrival at its first cell behind the clock port, and a setup or hold arc with the worst check from the port within the port's own clock, measured from that same point. Every arc must lie within 30 ps of the flat timing, and every port with a path must have an arc. The outside driver's delay, which the functional constraints add at each port, is counted on neither side.
 
+The views' sessions time the inputs of each gate one at a time, as sign-off's timer and the flat timing do. The layout tool would otherwise time two inputs that carry one signal as switching together, and on release 1.4's layout that made the slow view ask 40 ps more hold at ``pwrite`` than either (run record "r18: release 1.4, second layout"). The setting is the layout tool's own and stands in ``tools/hooks/``.
+
 The same run holds the arcs to sign-off's port timing from its last full run. The flat timing is moved to sign-off's reference registers, and sign-off's arrival or constraint at a port then follows from the difference of the two slacks. Sign-off, the flow, the ECO and the views all read the kit's cell and SRAM Liberty, so the remaining difference is the extraction: sign-off extracts the layout with its own engine, and the views and the flat timing use the layout tool's extraction. Each arc must lie within 100 ps of sign-off's figure. The bound is about 3% of the tightest port budget (3.5 ns), which the chip's setup analysis absorbs. The part that makes a view optimistic for the chip's hold, a clock-to-output that reads later than sign-off's, is covered by the hold margin below. The comparison also fails when sign-off's run read another layout, when its SPEF headers give other units than the views' files, or when a report or one of its sections is missing.
 
-On the release 1.3 layout every view reads clock-to-output later than sign-off, by up to 19.0 ps early and 26.5 ps late at the fast corner and up to 78.5 ps late at the slow corner (run record "Release 1.3"; 76.9 ps in release 1.2). With the same Liberty on both sides, the flat timing alone already differs from sign-off by up to 74 ps at the slow corner, so the extraction accounts for most of it. The chip should keep 25 ps of hold margin at paths from the block's outputs at the fast corner, above the 19 ps by which the fast view's early clock-to-output reads late.
+On the release 1.4 layout every view reads clock-to-output later than sign-off, by up to 20.4 ps early and 26.9 ps late at the fast corner and up to 73.6 ps late at the slow corner (run record "r19: release 1.4, views and checks closed"; 78.5 ps in release 1.3 and 76.9 ps in release 1.2). With the same Liberty on both sides, the flat timing alone already differs from sign-off by up to 70 ps at the slow corner, so the extraction accounts for most of it. The chip should keep 25 ps of hold margin at paths from the block's outputs at the fast corner, above the 20.4 ps by which the fast view's early clock-to-output reads late.
 
 The arcs of both clocks lie within 10 ps of flat timing at every corner. Each clock port drives only a short stub into its root buffer at the pin, so the views carry no long wire inside their clock arcs.
 
