@@ -15,6 +15,8 @@ Runs
      - The flow gave final DEF e01c903be9511a29 again. **SIGNOFF PASS** ``mci: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``, the lock checked (2 of 2), DRC 5,086 s of the run. ``runs/signoff.csv`` came out unchanged. Every step after it passed on the same build: the mutant list, the own checks, the slew report, the virus ratio, the worst paths, the hand-off figures (the same figures as r18's, only the run and commit named differ), the views (read-back 19 of 19, comparison passed with 0 problems, its test 12 of 12). The make step took 11,272 s.
    * - ``make views test-compare-views`` in r18's ``--release`` clone, now at 7738142
      - Read-back 19 of 19, comparison passed, its test 12 of 12 (237 s), against that clone's ``--release`` run
+   * - ``signoff run signoff/mci.toml --release`` in a fresh clone of 57b42c7, after ``make all`` there gave final DEF e01c903be9511a29 from an empty build folder
+     - **SIGNOFF PASS** ``mci: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the lock checked (2 of 2) and the recorded figures matched (``record``, 22 of 22). The run took 3,450 s, DRC 2,321 s of it without the kit's extra rules; 3,673 s with ``make all``.
    * - CI (``.ci/run``) in a fresh clone of af2fec2 with an empty build folder, empty HOME, bare environment
      - ``ci: 11 passed, 0 failed`` in 624 s, ``cdc-timed`` 152 s of it. Its routed layout had the same final DEF.
 
@@ -128,5 +130,6 @@ What ran and what did not
 -------------------------
 
 * Ran: the trace of the ``pwrite`` path in the layout tool, OpenSTA and sign-off's OpenROAD, the views on the release layout in two builds, ``make signoff`` from an empty folder, the ECO scratch patch, the mask comparison and the refusal test on the release layout, the extended reset timing and its test, both timed benches and their bad copies, and CI.
-* Not run: ``signoff run --release``, since the layout and ``runs/signoff.csv`` did not change (the figures commit stays 59bf369); the whole-block bench and mutants outside sign-off, since the RTL did not change; the status bench's mutants beyond the status hold, and a bench of both resets together.
+* The figures commit stays 59bf369, since the layout and ``runs/signoff.csv`` did not change; ``--release`` ran again on 57b42c7, which carries the same figures.
+* Not run: the whole-block bench and mutants outside sign-off, since the RTL did not change; the status bench's mutants beyond the status hold, and a bench of both resets together.
 * The layout stages still time joint inputs as the layout tool does by default. That was read on one gate only; how many gates of the block it touches was not counted.
