@@ -1,5 +1,6 @@
 # TIMED CLOCK CROSSING
-# The configuration transfer against the reset tree's delays, on the RTL and on the block without its filter
+# Both transfers against the reset trees' delays, also with synchronizers that settle late and a skewed core_ready,
+# on the RTL and on copies with a fault, with up to CDC_TIMED_JOBS runs (4) at a time
 CDC_TIMED_OUT ?= build/cdc_timed
 
 .PHONY: cdc-timed cdc-timed-mutants
@@ -7,6 +8,6 @@ CDC_TIMED_OUT ?= build/cdc_timed
 cdc-timed:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash tests/test_cdc_timed.sh $(CDC_TIMED_OUT)
 
-# Mutants of the filter's lines, each run through the bench in its own copy of the RTL
+# Mutants of the filter and the status transfer, each run through the benches in its own copy of the RTL
 cdc-timed-mutants:
 	FOUR_STATE_SIM="$(FOUR_STATE_SIM)" bash tests/cdc/cdc_timed_mutants.sh $(CDC_TIMED_OUT)/mutants

@@ -2,6 +2,9 @@
 
 module mci_cfg_cdc_timed_release14_tb;
 
+  parameter bit  READY_OWN_RESET = 1'b0;
+  parameter real READY_SKEW = 0.0;
+
   // Reset tree of the release 1.4 layout (final DEF sha256 e01c903be9511a29), capture edge to cfg_ack cleared,
   // rounded outwards to 10 ps. cfg_update clears about 0.1 ns before cfg_ack there, and the bench models only a
   // later fall, so it takes cfg_ack's figures.
@@ -13,7 +16,9 @@ module mci_cfg_cdc_timed_release14_tb;
     .FAST_ACK_FALL_MIN    (1.27),
     .FAST_ACK_FALL_MAX    (1.71),
     .FAST_UPDATE_FALL_MIN (1.27),
-    .FAST_UPDATE_FALL_MAX (1.71)
+    .FAST_UPDATE_FALL_MAX (1.71),
+    .READY_OWN_RESET      (READY_OWN_RESET),
+    .READY_SKEW           (READY_SKEW)
   ) bench ();
 
 endmodule

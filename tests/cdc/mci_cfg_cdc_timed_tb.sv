@@ -37,6 +37,11 @@ module mci_cfg_cdc_timed_tb;
   // gives it for synchronizers that settle in time
   parameter int  BUSY_PLAIN_MIN = 8;
   parameter int  BUSY_PLAIN_MAX = 10;
+  parameter int  BUSY_LATE_MAX = 12;           // when a synchronizer settles late (+sync_late)
+
+  // READY_OWN_RESET clears core_ready from a reset net of its own, READY_SKEW ns after cfg_ack clears
+  parameter bit  READY_OWN_RESET = 1'b0;
+  parameter real READY_SKEW = 0.0;
 
   localparam int COMMIT_EDGE = 10;             // pclk edge that takes the commit
   localparam int QUIET_CYCLES = 12;            // clk cycles watched after the release
@@ -146,6 +151,27 @@ module mci_cfg_cdc_timed_tb;
 
   always @(cfg_update) update_seen <= #(update_lag) cfg_update;
 
+  // CORE READY ON ITS OWN RESET
+  // The block has one rst_n, so the skewed flop is a copy in the bench that overrides the block's own.
+  logic ready_rst_n;
+  logic ready_copy;
+
+  always @(core_reset_n) ready_rst_n <= #(tree_delay + READY_SKEW) core_reset_n;
+
+  always @(posedge block_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      ready_copy <= 1'b0;
+    end else begin
+      ready_copy <= 1'b1;
+    end
+  end
+
+  initial begin
+    if (READY_OWN_RESET) begin
+      force dut.core_ready = ready_copy;
+    end
+  end
+
   // MONITORS
   bit          watching = 1'b0;
   bit          reset_seen;
@@ -166,6 +192,9 @@ module mci_cfg_cdc_timed_tb;
   int          busy_fall_edge;
   int          clk_edges;
   int          first_update_edge;
+  int          busy_max = BUSY_PLAIN_MAX;
+  int          busy_shortest = 0;
+  int          busy_longest = 0;
   mci_config_t expected;
   mci_config_t seen_value;
 
@@ -408,9 +437,17 @@ module mci_cfg_cdc_timed_tb;
       record(corner, "busy past the limit", cycle, hold, offset);
       failed = 1'b1;
     end
-    if (hold == 0 && busy_fell && (busy_cycles < BUSY_PLAIN_MIN || busy_cycles > BUSY_PLAIN_MAX)) begin
+    if (hold == 0 && busy_fell && (busy_cycles < BUSY_PLAIN_MIN || busy_cycles > busy_max)) begin
       record(corner, $sformatf("busy for %0d cycles", busy_cycles), cycle, hold, offset);
       failed = 1'b1;
+    end
+    if (hold == 0 && busy_fell) begin
+      if (busy_shortest == 0 || busy_cycles < busy_shortest) begin
+        busy_shortest = busy_cycles;
+      end
+      if (busy_cycles > busy_longest) begin
+        busy_longest = busy_cycles;
+      end
     end
     if (wrong_value) begin
       record(corner, "cfg_update with a wrong value", cycle, hold, offset);
@@ -460,8 +497,15 @@ module mci_cfg_cdc_timed_tb;
     real window;
 
     holds = '{MIN_HOLD, LONG_HOLD};
+    if ($test$plusargs("sync_late")) begin
+      busy_max = BUSY_LATE_MAX;
+    end
     #1;
     for (int corner = 0; corner < CORNERS; corner++) begin
+      if (READY_OWN_RESET && corner_ack_fall[corner] + READY_SKEW <= 0.0) begin
+        $error("cdc-timed: %s: core_ready would clear before the edge that samples rst_n low",
+               corner_name[corner]);
+      end
       window = corner_ack_fall[corner] - corner_clock_to_q[corner];
       window_phases = 0;
       for (int step = 0; step < PHASE_COUNT; step++) begin
@@ -500,6 +544,12 @@ module mci_cfg_cdc_timed_tb;
       if (window_phases < MIN_WINDOW_PHASES) begin
         $error("cdc-timed: %s: only %0d phases inside the runt window", corner_name[corner], window_phases);
       end
+    end
+
+    $display("cdc-timed: busy for %0d to %0d pclk cycles without a core reset, bound %0d to %0d", busy_shortest,
+             busy_longest, BUSY_PLAIN_MIN, busy_max);
+    if (READY_OWN_RESET) begin
+      $display("cdc-timed: core_ready cleared %.2f ns after cfg_ack", READY_SKEW);
     end
 
     foreach (class_count[key]) begin
