@@ -362,3 +362,4 @@ include handoff.mk
 include masks.mk
 include eco.mk
 include cdc.mk
+include density.mk
