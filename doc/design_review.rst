@@ -319,7 +319,7 @@ In the table, k is the number of ``clk`` edges from the capture edge E to the ed
      - The runt is taken by a first stage that settles late.
      - none
      - ``cfg_ack_sync`` is then high for one cycle at most, when ``cfg_ack_seen`` is still 0. Release 1.3 ends the transfer on it.
-     - ``make cdc-timed`` for the first stage; the second stage reasoned only
+     - ``make cdc-timed`` for the first stage, also with the acknowledge's synchronizer settling late since run r20; the second stage reasoned only
    * - T-5
      - A runt seen at one edge, then the real acknowledge.
      - none
@@ -344,7 +344,7 @@ In the table, k is the number of ``clk`` edges from the capture edge E to the ed
      - A copy of the transfer block without the status hold after a core reset passed the reading's bench.
      - minor
      - Not a fault of the fix. The timed status bench fails that copy: after a two-cycle core reset the core answers the old request again, and a new capture lands inside the ``pclk`` period before a load (740 of 204,888 trials, run r19).
-     - ``make cdc-timed``. Not covered: both resets together, two resets in one trial, rounds after the first, and a first stage that settles late.
+     - ``make cdc-timed``. Since run r20 the status bench also moves both resets together, two core resets in one trial and resets in the second round, and runs with the status synchronizers settling late, which fails a status hold of three cycles. Not covered: ``presetn`` with two core resets, two ``presetn`` pulses, rounds after the second.
    * - T-10
      - ``BUSY`` lasts 6 to 8 ``pclk`` cycles per commit with the fix, against 5 to 7 before, and up to 10 with a synchronizer that settles late. A single commit gains 0, 1 or 2 cycles depending on the clock phase.
      - minor
@@ -424,12 +424,12 @@ The first proposal had the same report but held ``BUSY`` only once the reset was
      - ``DROPPED`` with 1 ns of skew between ``core_ready`` and ``cfg_ack`` falling.
      - none
      - No missed or false report at skews of 0, +1.0 and -0.7 ns. ``delivered`` is sticky, so the order of the two only moves the edge at which the bit sets. The first proposal also set the bit on a reset seen in the cycle in which the transfer ends. That term was left out: ``core_ready`` is low for at least 34.8 ns, so the APB side sees the reset again one cycle later, when ``delivered`` is set, unless the acknowledge fell more than 14 ns after ``core_ready``.
-     - The reading's bench. The tree's timed bench has no skew between the two.
+     - The reading's bench, and since run r20 ``make cdc-timed`` at the same three skews with both reset trees. A copy that takes the core reset for ``DROPPED`` only in its first cycle passes the plain bench and fails the -0.7 ns skew.
    * - U-9
      - Metastability of the new synchronizer.
      - none
      - A commit captured only after the reset cannot set ``DROPPED``, because its transfer ends at least one cycle after ``core_in_reset`` falls, even when the first stage settles late.
-     - Reasoned
+     - Reasoned, and since run r20 ``make cdc-timed`` with each synchronizer of the block settling late, alone and all together. A late synchronizer takes the value of its input 0.5 ns before each edge, which is a delay and not a metastable value.
    * - U-10
      - Scan, test mode and synthesis.
      - none

@@ -3,7 +3,7 @@ Integration notes
 
 ``mci`` is delivered as a hard macro of 2908.8 x 1818.0 um. These notes give what the chip needs to place, power, clock and test it. The behaviour at the pins is in the interface note, the design behind it in the plan.
 
-Release 1.3 changes the block in the metal and via layers alone, on the base layers of release 1.2. The die, the pins and their order, the supply taps and every cell's place are those of release 1.2 (sign-off's frozen check, run r16), so a chip floorplanned with release 1.2 takes release 1.3 in the same place. What software sees is one new field:
+Release 1.4 is laid out anew on new base layers, with the outline, the pins and their order, the supply taps and the macro places of releases 1.2 and 1.3 (``make check-floorplan``, run record "r18: release 1.4, second layout"), so a chip floorplanned with either takes release 1.4 in the same place. ``CONFIDENCE.FORCE_BLEND``, which release 1.3 added as a metal-only change, is now in the RTL, and ``STATUS`` has a new bit:
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +20,14 @@ Release 1.3 changes the block in the metal and via layers alone, on the base lay
      - RW
      - 0
      - a shadow like the register's other fields, in effect from the accepted frame start after ``CONTROL.COMMIT``; while it is in effect every output pixel is the phase-weighted blend of the co-located pixels (interface note, section Forced blend)
+   * - ``STATUS`` (0x020)
+     - 2
+     - ``DROPPED``
+     - R
+     - 0
+     - a core reset came after the last accepted commit had reached the core, so the commit must be repeated (interface note, sections Registers and Resets)
 
-Firmware that writes ``CONFIDENCE`` with bit 8 set under release 1.2 must clear it, since release 1.2 ignored the bit. The views of release 1.3 are written from the ECO's layout into ``build/eco/views/`` by ``make signoff``, which runs ``make views`` on it.
+``BUSY`` now lasts 8 to 10 ``pclk`` cycles per commit, against 5 to 7 before, and a commit taken at the edge that samples ``rst_n`` low is no longer dropped. Firmware that writes ``CONFIDENCE`` with bit 8 set under release 1.2 must clear it, since release 1.2 ignored the bit.
 
 Views
 -----
@@ -101,6 +107,26 @@ Placement and routing
 ---------------------
 
 Signals of the block use Metal1 to Metal5. TopMetal1 and TopMetal2 inside the outline carry only the block's grid, so the chip may cross the block on TopMetal2 only along its own supply straps. Row streams enter on the west edge at the heights of the two channels, the vector stream, strobes, ``clk`` and ``rst_n`` at the middle of the west edge, pixels leave on the east edge, and APB and test pins sit on the south edge. The block expects its neighbours on the west (frame-buffer read path, motion estimator, timing controller) and east (panel post-processing) sides.
+
+The block carries no metal fill. Its final GDS has these global densities against the kit's limits (``make density-report``, run record "r20: transfer tests widened"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit's limits
+   * - Activ, GatPoly, Metal1
+     - 37.2%, 26.1%, 39.5%
+     - 35 to 55%, 15% at least, 35 to 60%
+   * - Metal2, Metal3, Metal4, Metal5
+     - 17.0%, 20.7%, 20.9%, 12.9%
+     - 35 to 60%
+   * - TopMetal1, TopMetal2
+     - 25.7%, 32.6%
+     - 25 to 70%
+
+The chip's fill step must bring Metal2 to Metal5 over the block to the kit's global and 800 um window minimums, which the block misses without fill. The block's timing was signed off without fill, so the fill's coupling is covered only by the block's margins (setup +1.062 ns and hold +0.089 ns at sign-off, run r18), and the chip's extraction with fill must be timed again at the top.
 
 Supply
 ------

@@ -168,3 +168,30 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 30 edges
      - 0
      - 851,663
+   * - :doc:`r18-release`
+     - 59bf369
+     - release 1.4, second layout, whole sign-off and ``--release``, PASS; views' comparison missed at ``pwrite``
+     - +1.062
+     - 0
+     - +0.089
+     - 22 edges
+     - 0
+     - 856,743
+   * - :doc:`r19-release`
+     - 57b42c7
+     - release 1.4 layout unchanged, whole sign-off from an empty folder and ``--release``, PASS; views pass
+     - +1.062
+     - 0
+     - +0.089
+     - 22 edges
+     - 0
+     - 856,743
+   * - :doc:`r20-transfer-tests`
+     - 50739f4
+     - release 1.4 layout unchanged; timed transfer tests, metal density, joint input timing read
+     -
+     -
+     -
+     -
+     -
+     -

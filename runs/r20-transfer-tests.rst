@@ -1,0 +1,120 @@
+r20: transfer tests widened, density and joint inputs read
+==========================================================
+
+Release 1.4's layout is unchanged (layout commit 4fb0a5d, figures commit 59bf369, final DEF sha256 e01c903be9511a29). This run widens the timed tests of both transfers where runs r17 to r19 listed gaps, reads the metal density of the final GDS, and measures what the layout stages' timing of joint gate inputs changes against sign-off's timer. No RTL, constraint, flow script or layout changed, so sign-off was not run again.
+
+Timed transfer tests
+--------------------
+
+``make cdc-timed`` now runs 31 cases, four at a time (commit 5cf0b1c):
+
+* The status bench moves both resets together (the core reset over every ``clk`` cycle of the round, ``presetn`` over every ``pclk`` edge whose reset overlaps it at the block), two core resets in one trial (the second 2 to 20 ``clk`` edges after the first release), and resets over the second round, reached at all 870 ``clk`` phases by stretching the ``pclk`` cycle before the round's request. The both and double sweeps step the phase by 0.1 ns, the others by 0.01 ns.
+* The status bench checks that each side acts on the other's level only at the second edge of its own clock after first sampling it (capture, acknowledge falling, load, request changing).
+* ``tests/cdc/mci_sync_settling.sv`` stands in for the synchronizer in some runs. A synchronizer selected to settle late takes the value its input had 0.5 ns before each edge, so a change inside that window is seen one edge later. Both benches run with each synchronizer late alone and with all late, and a run fails if a selected synchronizer never resolved late. The configuration bench allows ``BUSY`` 12 cycles in these runs, as the interface does.
+* The configuration bench runs with ``core_ready`` cleared 0, +1.0 and -0.7 ns from ``cfg_ack`` (design review U-8), the two skews with both reset trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - Status, round 1 / round 2 / both resets / two core resets (slow, fast)
+     - 204,888 / 204,892 / 206,784 / 273,470 and 273,470 trials, 0 failed
+   * - Status, synchronizers late: request / acknowledge / all three of its side
+     - 207,240 / 207,240 / 210,024 trials, 0 failed
+   * - Configuration, release 1.2 and 1.4 reset trees, each synchronizer late alone and all five late
+     - 0 failed in every run (167,280 to 171,984 trials); ``BUSY`` 8 to 10 cycles, at most 10 with late synchronizers
+   * - Configuration, ``core_ready`` skewed 0, +1.0, -0.7 ns (and +1.0, -0.7 ns with the release 1.4 tree)
+     - 167,280 trials, 0 failed, each
+   * - Copy without the acknowledge filter, both trees
+     - 113,488 and 114,414 failed, on the runt acknowledge as before
+   * - Copy without the status hold
+     - 740 failed in 24 classes, on the changing snapshot as before
+   * - Copy with ``DROPPED`` taken in the first cycle of the core reset only
+     - plain: 0 failed; ``cfg_ack`` synchronizer late: ``196 failed in 4 classes``; skew -0.7 ns: ``280 failed in 4 classes``, first ``FAIL fast max, commit cleared by the core reset and not reported, reset cycle 4, hold 6 cycles``
+   * - Copy with a status hold of three cycles
+     - plain round 1: 0 failed; status synchronizers late: ``15 failed in 4 classes``, on a snapshot changed in the period before its load
+
+``make cdc-timed`` gave ``31 passed, 0 failed`` in 300 s (1,125 s of CPU). In the status bench the two-edge check at first failed every late run, because it read the handshake levels without the settling window that the late synchronizer applies. The check now reads a late synchronizer's input as that synchronizer does.
+
+Mutants of the status transfer
+------------------------------
+
+``make cdc-timed-mutants`` draws 37 mutants on the status transfer besides the 18 of the acknowledge filter, each run through the five status benches until one fails it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants
+     - Result
+   * - Acknowledge filter and dropped-commit report (18)
+     - 17 caught, ``seen_reset_one`` equivalent, as in run r17
+   * - Status transfer (37)
+     - 31 caught by the round-1 status bench, ``hold_three`` by the two-reset sweep at the slow corner only (``load without a capture, core reset cycles -1 and 11, holds 6 and 2 cycles``, 2 trials a class at 0.1 ns), 5 survive: ``hold_four``, ``hold_five``, ``hold_six``, ``hold_wraps``, ``request_no_startup``
+
+The run ended ``cdc-timed mutants: 49 caught, 5 survived, 1 equivalent, 0 without a verdict`` in 997 s, and the step exits 1 on the survivors. The mutants are run through the plain benches only. Among the new checks, ``ack_sync_core_reset``, ``request_sync_apb_clock`` and ``request_sync_apb_reset`` are caught only by the two-edge check.
+
+The survivors are not equivalent, and no check written from the interface and the plan fails them. ``hold_four`` to ``hold_six`` shorten the status hold after a core reset, and four cycles are enough in every modelled case, with late synchronizers too (holds of 4 to 6 passed the all-late run). ``hold_wraps`` makes a status round up to seven ``clk`` cycles longer, well inside the interface's 40-cycle age bound. ``request_no_startup`` lets the first status request follow ``presetn`` three ``pclk`` cycles sooner, which the interface does not bound. Removing the startup hold of the status request therefore has no effect that the interface constrains, and no check was added for it. Each needs a cycle-exact bound on the status round that the specification does not give.
+
+Joint timing of gate inputs
+---------------------------
+
+The layout stages time two inputs of a gate that carry one signal as switching together, the layout tool's default, while sign-off's timer and the views take one input at a time (run r19). A timing session on the release layout's final database, with the views' parasitics and the sign-off constraints, one corner a session, timed every endpoint with the setting on and then off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup / hold, either setting
+     - Hold ends that move
+     - Setup ends that move
+   * - ``func``, slow
+     - +1.022 / +0.220 ns
+     - 433 of 17,016 (323 by more than 5 ps, up to 68.9 ps)
+     - 3 of 17,189 (up to 41.1 ps)
+   * - ``func``, fast
+     - +2.860 / +0.093 ns
+     - 344 (181 by more than 5 ps, up to 30.7 ps)
+     - 3 (up to 17.3 ps)
+   * - ``shift``, slow and fast
+     - +19.32 / +0.220 and +21.95 / +0.093 ns
+     - the same ends as in ``func``
+     - the same ends as in ``func``
+
+Every end that moves has less slack with the inputs timed together, so the layout stages are pessimistic against sign-off at these ends and never optimistic, and no worst slack changes. The cost is hold repair at up to 433 ends that sign-off would not ask for. The setting stays as it is in the layout stages.
+
+Metal density
+-------------
+
+Sign-off's DRC leaves the density rules out. ``make density-report`` (commit 50739f4) runs the kit's density rules on the final GDS, in about 30 minutes:
+
+.. code-block:: text
+
+   Metal1      39.51%  limits 35.0 to 60.0   within
+   Metal2      17.01%  limits 35.0 to 60.0   below
+   Metal3      20.67%  limits 35.0 to 60.0   below
+   Metal4      20.93%  limits 35.0 to 60.0   below
+   Metal5      12.92%  limits 35.0 to 60.0   below
+   TopMetal1   25.70%  limits 25.0 to 70.0   within
+   TopMetal2   32.60%  limits 25.0 to 70.0   within
+   outside the global limits: Metal2, Metal3, Metal4, Metal5
+   rules the deck reported: M2.j, M2Fil.h, M3.j, M3Fil.h, M4.j, M4Fil.h, M5.j, M5Fil.h
+
+Activ and GatPoly are within their limits (37.2% and 26.1%). The block has no metal fill, so the chip's fill step must fill Metal2 to Metal5 over it, and the block's timing holds that fill's coupling only within its margins. The integration notes say so, with the figures.
+
+Sign-off's electrical check and the clock-path slew limit
+---------------------------------------------------------
+
+The ``tool:`` row was tried again on signoff 1.6d with the release layout of run r19: in a copy of the electrical check's own session (functional mode, slow corner) with the ``-clock_path`` limit lowered to 0.05 ns on both clocks, its slew report listed only ``u_fetch_prev.u_row5.u_read_gate.u_gate/SCE`` against 0.55 ns, and no clock pin. The row stays.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of 50739f4 with an empty build folder, empty HOME and a bare environment gave ``ci: 11 passed, 0 failed`` in 683 s (687 s with its package installs), ``cdc-timed`` 232 s of it, run while the mutants ran. Its routed layout had the final DEF e01c903be9511a29.
+
+What ran and what did not
+-------------------------
+
+* Ran: ``make cdc-timed`` and ``make cdc-timed-mutants`` on the tree, the density report on the release GDS (twice, the second time through ``make density-report``) and its test, the joint-input sessions, the electrical check's session, and CI from an empty folder.
+* Not run: sign-off, the flow, the own checks and the views, since nothing they read changed. The figures of the README stay those of runs r18 and r19.
+* Not covered by the timed tests: ``presetn`` together with two core resets, two ``presetn`` pulses in one trial, rounds after the second, a synchronizer that settles late at one edge and in time at the next or resolves to a value its input never held, and a late second stage. The 0.5 ns settling window is a test figure, not one from the kit. The -0.7 ns skew clears ``core_ready`` at the fast corners 0.10 ns after the clock edge, sooner than a flop's clock-to-output, so that case is harsher than a layout can be. The interface's bound of four ``pclk`` cycles on setting ``DROPPED`` is not checked by the timed bench.
