@@ -233,6 +233,32 @@ else
   failed=$((failed + 2))
 fi
 
+# The APB side sees the core reset through two more flops, so DROPPED sets two pclk cycles later.
+dropped_late_ready=0
+rm -rf "$out/dropped_late"
+mkdir -p "$out/dropped_late"
+cp -r rtl "$out/dropped_late/rtl"
+cat > "$out/dropped_late/ready_late.sv" << 'EOF'
+  logic        core_ready_late;
+
+  mci_sync u_core_ready_late (
+    .clk      (pclk),
+    .rst_n    (presetn),
+    .async_in (core_ready_sync),
+    .sync_out (core_ready_late)
+  );
+
+  assign core_in_reset = ~core_ready_late;
+EOF
+sed -i -e "/^  assign core_in_reset = ~core_ready_sync;/r $out/dropped_late/ready_late.sv" \
+  -e '/^  assign core_in_reset = ~core_ready_sync;/d' "$out/dropped_late/rtl/mci_cfg_cdc.sv"
+if grep -q 'assign core_in_reset = ~core_ready_late;' "$out/dropped_late/rtl/mci_cfg_cdc.sv"; then
+  dropped_late_ready=1
+else
+  echo "cdc-timed: the copy that sees the core reset two cycles late could not be made"
+  failed=$((failed + 1))
+fi
+
 # STATUS TRANSFER
 # Longest first, so the four slots stay full
 status_files=tests/cdc/mci_status_cdc_timed_tb.sv
@@ -319,6 +345,12 @@ if [ "$status_hold_three_ready" -eq 1 ]; then
     'snapshot changed in the pclk period before its load, core reset' 'a status hold of three cycles' \
     "$out/status_hold_three/rtl" mci_status_cdc_timed_tb "$status_files" "$settling"
   start_case status_hold_three plain_bench status_hold_three "$out/status_hold_three/rtl" mci_status_cdc_timed_tb
+fi
+
+# DROPPED two pclk cycles late
+if [ "$dropped_late_ready" -eq 1 ]; then
+  start_case dropped_late bad_bench dropped_late 'dropped set later than four pclk cycles after the core reset' \
+    'DROPPED set two cycles late' "$out/dropped_late/rtl"
 fi
 
 wait

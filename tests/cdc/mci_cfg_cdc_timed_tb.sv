@@ -202,6 +202,24 @@ module mci_cfg_cdc_timed_tb;
     clk_edges++;
   end
 
+  // Edge that first samples the reset pin low, and the rise of DROPPED after it
+  real reset_sample_time = -1.0;
+  real dropped_rise_time = -1.0;
+  bit  pin_low_sampled;
+
+  always @(posedge clk) begin
+    if (rst_pin_n === 1'b0 && !pin_low_sampled) begin
+      reset_sample_time = $realtime;
+    end
+    pin_low_sampled = rst_pin_n === 1'b0;
+  end
+
+  always @(posedge cfg_dropped) begin
+    if (watching) begin
+      dropped_rise_time = $realtime;
+    end
+  end
+
   // The core takes cfg_update at its own edges, and only while out of reset
   always @(posedge block_clk) begin
     if (watching && block_rst_n === 1'b1) begin
@@ -330,6 +348,7 @@ module mci_cfg_cdc_timed_tb;
     wrong_value = 1'b0;
     unknown = 1'b0;
     first_update_edge = -1;
+    dropped_rise_time = -1.0;
     clocks_on = 1'b1;
 
     fork
@@ -479,6 +498,12 @@ module mci_cfg_cdc_timed_tb;
       failed = 1'b1;
     end else if (taken_after && !taken_before && cfg_dropped) begin
       record(corner, "dropped for a commit taken after the core reset", cycle, hold, offset);
+      failed = 1'b1;
+    end
+
+    // The interface sets DROPPED at most four pclk cycles after the edge that samples rst_n low
+    if (hold != 0 && dropped_rise_time >= 0.0 && dropped_rise_time - reset_sample_time > 4 * PCLK_PERIOD) begin
+      record(corner, "dropped set later than four pclk cycles after the core reset", cycle, hold, offset);
       failed = 1'b1;
     end
     if (failed) begin
