@@ -246,7 +246,7 @@ test-flow: $(BUILD)/clock_tree.odb
 	sh tests/test_check_floorplan.sh build/tests
 	LAYOUT="$(LAYOUT)" sh tests/test_layout_checks.sh $(BUILD) build/tests
 
-test-own-checks: test-flow test-pgrid
+test-own-checks: test-flow test-pgrid test-density-report
 	sh tests/test_clock_report.sh $(BUILD)
 	sh tests/test_clock_ports.sh $(BUILD) $(SIGNOFF_OUT) build/tests/clock_ports
 	sh tests/test_reset_timing.sh $(BUILD)

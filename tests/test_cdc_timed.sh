@@ -259,6 +259,19 @@ else
   failed=$((failed + 1))
 fi
 
+# The acknowledge filter takes cfg_ack straight from the core side, past its synchronizer.
+filter_unsynchronized_ready=0
+rm -rf "$out/filter_unsynchronized"
+mkdir -p "$out/filter_unsynchronized"
+cp -r rtl "$out/filter_unsynchronized/rtl"
+sed -i 's/cfg_ack_seen <= cfg_ack_sync;/cfg_ack_seen <= cfg_ack;/' "$out/filter_unsynchronized/rtl/mci_cfg_cdc.sv"
+if grep -q 'cfg_ack_seen <= cfg_ack;' "$out/filter_unsynchronized/rtl/mci_cfg_cdc.sv"; then
+  filter_unsynchronized_ready=1
+else
+  echo "cdc-timed: the copy with an unsynchronized filter could not be made"
+  failed=$((failed + 1))
+fi
+
 # STATUS TRANSFER
 # Longest first, so the four slots stay full
 status_files=tests/cdc/mci_status_cdc_timed_tb.sv
@@ -351,6 +364,13 @@ fi
 if [ "$dropped_late_ready" -eq 1 ]; then
   start_case dropped_late bad_bench dropped_late 'dropped set later than four pclk cycles after the core reset' \
     'DROPPED set two cycles late' "$out/dropped_late/rtl"
+fi
+
+# Filter fed past the synchronizer
+if [ "$filter_unsynchronized_ready" -eq 1 ]; then
+  start_case filter_unsynchronized bad_bench filter_unsynchronized \
+    'request cleared before two successive samples of the acknowledge had passed the filter' \
+    'the filter fed past its synchronizer' "$out/filter_unsynchronized/rtl"
 fi
 
 wait

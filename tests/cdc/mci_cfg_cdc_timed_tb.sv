@@ -283,6 +283,67 @@ module mci_cfg_cdc_timed_tb;
     end
   end
 
+  // The acknowledge reaches the filter through two flops and must be seen at two successive edges, so the request
+  // falls two pclk edges after two successive samples of it high, at the earliest. A late acknowledge synchronizer
+  // (+sync_late) samples it one settling window early.
+  real  settling_window = 0.5;
+  bit   acknowledge_late;
+  logic acknowledge_last;
+  logic acknowledge_levels [$];
+  real  acknowledge_times [$];
+  logic [3:0] acknowledge_samples;
+  bit   early_clear;
+
+  initial begin
+    string list;
+    string part;
+    string path;
+    int    start;
+
+    path = $sformatf("%m.dut.u_cfg_ack_sync");
+    void'($value$plusargs("sync_window=%f", settling_window));
+    if ($value$plusargs("sync_late=%s", list)) begin
+      start = 0;
+      for (int index = 0; index <= list.len(); index++) begin
+        if (index == list.len() || list[index] == ",") begin
+          part = list.substr(start, index - 1);
+          start = index + 1;
+          for (int position = 0; part.len() > 0 && position + part.len() <= path.len(); position++) begin
+            if (path.substr(position, position + part.len() - 1) == part) begin
+              acknowledge_late = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always @(dut.cfg_ack) begin
+    if (acknowledge_late) begin
+      acknowledge_levels.push_back(acknowledge_last);
+      acknowledge_times.push_back($realtime);
+    end
+    acknowledge_last = dut.cfg_ack;
+  end
+
+  function automatic logic acknowledge_seen();
+    while (acknowledge_times.size() > 0 && acknowledge_times[0] <= $realtime - settling_window) begin
+      void'(acknowledge_times.pop_front());
+      void'(acknowledge_levels.pop_front());
+    end
+    return acknowledge_levels.size() > 0 ? acknowledge_levels[0] : dut.cfg_ack;
+  endfunction
+
+  always @(posedge block_pclk) begin
+    acknowledge_samples = {acknowledge_samples[2:0], acknowledge_late ? acknowledge_seen() : dut.cfg_ack};
+  end
+
+  always @(negedge dut.cfg_req) begin
+    if (watching && block_presetn === 1'b1 && acknowledge_samples[3:2] !== 2'b11) begin
+      early_clear = 1'b1;
+    end
+  end
+
   // An acknowledge seen at two successive pclk edges ends the request at the second, whatever the core reset does
   always @(posedge block_pclk) begin
     if (watching) begin
@@ -349,6 +410,7 @@ module mci_cfg_cdc_timed_tb;
     unknown = 1'b0;
     first_update_edge = -1;
     dropped_rise_time = -1.0;
+    early_clear = 1'b0;
     clocks_on = 1'b1;
 
     fork
@@ -450,6 +512,10 @@ module mci_cfg_cdc_timed_tb;
     end
     if (request_held) begin
       record(corner, "request held past a twice-seen acknowledge", cycle, hold, offset);
+      failed = 1'b1;
+    end
+    if (early_clear) begin
+      record(corner, "request cleared before two successive samples of the acknowledge had passed the filter", cycle, hold, offset);
       failed = 1'b1;
     end
     if (!busy_fell || busy_fall_time - commit_time > BUSY_LIMIT) begin
