@@ -361,7 +361,7 @@ In the table, k is the number of ``clk`` edges from the capture edge E to the ed
      - Fixed in release 1.4 by the recapture hold (next section).
      - ``make cdc-timed`` fails a capture after ``BUSY`` fell and ``BUSY`` rising again. An RTL run cannot show a torn capture.
 
-The timed test (``tests/cdc/mci_cfg_cdc_timed_tb.sv``, ``make cdc-timed``) models the core reset through the release 1.2 layout's reset-tree delays at the slow and fast corners, minimum and maximum, sweeps the ``pclk`` phase in 0.01 ns steps and moves the reset edge over every cycle of a transfer, held for two and for six cycles. On release 1.3's transfer block it ends with ``cdc-timed: 119192 trials, 948 failed in 12 classes, 2352 open``, the first lines being ``FAIL slow max, commit lost, reset cycle 0, hold 6 cycles, phase 0.01 to 1.83 ns, 183 trials`` and ``FAIL slow max, runt acknowledge ended the transfer, reset cycle 0, hold 2 cycles, phase 0.01 to 1.83 ns, 183 trials``. On the filter alone (commit c65bad4) it ended with ``134708 trials, 0 failed in 0 classes, 2202 open``, the open trials being those of T-12. The test has since been extended with the checks of the next section. Of nine mutants of the changed lines (``make cdc-timed-mutants``), eight are caught and one, the filter flop's reset value, is equivalent, because ``presetn`` also clears the synchronizer. A filter fed from ``cfg_ack`` without its synchronizer would pass the test, since zero-delay flops have no metastability, and only the crossing check would see it.
+The timed test (``tests/cdc/mci_cfg_cdc_timed_tb.sv``, ``make cdc-timed``) models the core reset through the release 1.2 layout's reset-tree delays at the slow and fast corners, minimum and maximum, sweeps the ``pclk`` phase in 0.01 ns steps and moves the reset edge over every cycle of a transfer, held for two and for six cycles. On release 1.3's transfer block it ends with ``cdc-timed: 119192 trials, 948 failed in 12 classes, 2352 open``, the first lines being ``FAIL slow max, commit lost, reset cycle 0, hold 6 cycles, phase 0.01 to 1.83 ns, 183 trials`` and ``FAIL slow max, runt acknowledge ended the transfer, reset cycle 0, hold 2 cycles, phase 0.01 to 1.83 ns, 183 trials``. On the filter alone (commit c65bad4) it ended with ``134708 trials, 0 failed in 0 classes, 2202 open``, the open trials being those of T-12. The test has since been extended with the checks of the next section. Of nine mutants of the changed lines (``make cdc-timed-mutants``), eight are caught and one, the filter flop's reset value, is equivalent, because ``presetn`` also clears the synchronizer. A filter fed from ``cfg_ack`` without its synchronizer passed the test as it stood then, since zero-delay flops have no metastability. Since run r20 the test holds the request's fall to two ``pclk`` edges after two successive samples of the acknowledge, and that copy fails it in every trial.
 
 Review of the dropped-commit report
 -----------------------------------
@@ -409,7 +409,7 @@ The first proposal had the same report but held ``BUSY`` only once the reset was
      - ``DROPPED`` can be set after ``BUSY`` has fallen, for a reset long after the transfer in any case.
      - minor
      - The interface gives the latency (at most four ``pclk`` cycles after E) and says the bit holds until the next accepted ``COMMIT``.
-     - Reasoned. The timed bench reads the bit at the end of each trial.
+     - The timed bench reads the bit at the end of each trial, and since run r20 fails a rise more than four ``pclk`` cycles after E, which a copy that sees the reset through two more flops fails.
    * - U-6
      - ``presetn`` clears ``DROPPED`` and the record of the last transfer, so a later core reset does not report a commit accepted before ``presetn``.
      - minor

@@ -1,17 +1,19 @@
 r20: transfer tests widened, density and joint inputs read
 ==========================================================
 
-Release 1.4's layout is unchanged (layout commit 4fb0a5d, figures commit 59bf369, final DEF sha256 e01c903be9511a29). This run widens the timed tests of both transfers where runs r17 to r19 listed gaps, reads the metal density of the final GDS, and measures what the layout stages' timing of joint gate inputs changes against sign-off's timer. No RTL, constraint, flow script or layout changed, so sign-off was not run again.
+Release 1.4's layout is unchanged (layout commit 4fb0a5d, figures commit 59bf369, final DEF sha256 e01c903be9511a29). This run widens the timed tests of both transfers where runs r17 to r19 listed gaps, reads the metal density of the final GDS, and measures what the layout stages' timing of joint gate inputs changes against sign-off's timer. No RTL, constraint, flow script or layout changed. ``signoff run --release`` ran once more on the tree of this run's first record commit, so that the hand-off as it now stands is seen to pass.
 
 Timed transfer tests
 --------------------
 
-``make cdc-timed`` now runs 31 cases, four at a time (commit 5cf0b1c):
+``make cdc-timed`` now runs 33 cases, four at a time (commits 5cf0b1c, da1e433 and ed35d21):
 
 * The status bench moves both resets together (the core reset over every ``clk`` cycle of the round, ``presetn`` over every ``pclk`` edge whose reset overlaps it at the block), two core resets in one trial (the second 2 to 20 ``clk`` edges after the first release), and resets over the second round, reached at all 870 ``clk`` phases by stretching the ``pclk`` cycle before the round's request. The both and double sweeps step the phase by 0.1 ns, the others by 0.01 ns.
 * The status bench checks that each side acts on the other's level only at the second edge of its own clock after first sampling it (capture, acknowledge falling, load, request changing).
 * ``tests/cdc/mci_sync_settling.sv`` stands in for the synchronizer in some runs. A synchronizer selected to settle late takes the value its input had 0.5 ns before each edge, so a change inside that window is seen one edge later. Both benches run with each synchronizer late alone and with all late, and a run fails if a selected synchronizer never resolved late. The configuration bench allows ``BUSY`` 12 cycles in these runs, as the interface does.
 * The configuration bench runs with ``core_ready`` cleared 0, +1.0 and -0.7 ns from ``cfg_ack`` (design review U-8), the two skews with both reset trees.
+* The configuration bench holds ``DROPPED`` to the interface's bound: it must set within four ``pclk`` cycles of the edge that samples ``rst_n`` low.
+* The configuration bench checks that the request falls no sooner than two ``pclk`` edges after two successive samples of the acknowledge high, read as a late synchronizer would read them.
 
 .. list-table::
    :header-rows: 1
@@ -32,10 +34,14 @@ Timed transfer tests
      - 740 failed in 24 classes, on the changing snapshot as before
    * - Copy with ``DROPPED`` taken in the first cycle of the core reset only
      - plain: 0 failed; ``cfg_ack`` synchronizer late: ``196 failed in 4 classes``; skew -0.7 ns: ``280 failed in 4 classes``, first ``FAIL fast max, commit cleared by the core reset and not reported, reset cycle 4, hold 6 cycles``
+   * - Copy that sees the core reset through two more flops on the APB side
+     - ``113940 failed in 152 classes``, every one ``dropped set later than four pclk cycles after the core reset``
+   * - Copy whose filter takes ``cfg_ack`` past its synchronizer
+     - ``133112 failed in 172 classes``, 164 of them ``request cleared before two successive samples of the acknowledge had passed the filter``. Before this check it failed only on ``BUSY`` lasting 6 or 7 cycles, in 1,716 trials, and not on the runt, so the README's note that it passed had been out of date since the ``BUSY`` bound of release 1.4.
    * - Copy with a status hold of three cycles
      - plain round 1: 0 failed; status synchronizers late: ``15 failed in 4 classes``, on a snapshot changed in the period before its load
 
-``make cdc-timed`` gave ``31 passed, 0 failed`` in 300 s (1,125 s of CPU). In the status bench the two-edge check at first failed every late run, because it read the handshake levels without the settling window that the late synchronizer applies. The check now reads a late synchronizer's input as that synchronizer does.
+``make cdc-timed`` gave ``31 passed, 0 failed`` in 300 s (1,125 s of CPU) at 5cf0b1c, ``32 passed, 0 failed`` in 273 s with the ``DROPPED`` bound, and ``33 passed, 0 failed`` in 277 s at ed35d21. In the status bench the two-edge check at first failed every late run, because it read the handshake levels without the settling window that the late synchronizer applies. The check now reads a late synchronizer's input as that synchronizer does.
 
 Mutants of the status transfer
 ------------------------------
@@ -52,7 +58,7 @@ Mutants of the status transfer
    * - Status transfer (37)
      - 31 caught by the round-1 status bench, ``hold_three`` by the two-reset sweep at the slow corner only (``load without a capture, core reset cycles -1 and 11, holds 6 and 2 cycles``, 2 trials a class at 0.1 ns), 5 survive: ``hold_four``, ``hold_five``, ``hold_six``, ``hold_wraps``, ``request_no_startup``
 
-The run ended ``cdc-timed mutants: 49 caught, 5 survived, 1 equivalent, 0 without a verdict`` in 997 s, and the step exits 1 on the survivors. The mutants are run through the plain benches only. Among the new checks, ``ack_sync_core_reset``, ``request_sync_apb_clock`` and ``request_sync_apb_reset`` are caught only by the two-edge check.
+The run at 5cf0b1c ended ``cdc-timed mutants: 49 caught, 5 survived, 1 equivalent, 0 without a verdict`` in 997 s, and the step exits 1 on the survivors. The mutants are run through the plain benches only. Among the new checks, ``ack_sync_core_reset``, ``request_sync_apb_clock`` and ``request_sync_apb_reset`` are caught only by the two-edge check.
 
 The survivors are not equivalent, and no check written from the interface and the plan fails them. ``hold_four`` to ``hold_six`` shorten the status hold after a core reset, and four cycles are enough in every modelled case, with late synchronizers too (holds of 4 to 6 passed the all-late run). ``hold_wraps`` makes a status round up to seven ``clk`` cycles longer, well inside the interface's 40-cycle age bound. ``request_no_startup`` lets the first status request follow ``presetn`` three ``pclk`` cycles sooner, which the interface does not bound. Removing the startup hold of the status request therefore has no effect that the interface constrains, and no check was added for it. Each needs a cycle-exact bound on the status round that the specification does not give.
 
@@ -107,14 +113,19 @@ Sign-off's electrical check and the clock-path slew limit
 
 The ``tool:`` row was tried again on signoff 1.6d with the release layout of run r19: in a copy of the electrical check's own session (functional mode, slow corner) with the ``-clock_path`` limit lowered to 0.05 ns on both clocks, its slew report listed only ``u_fetch_prev.u_row5.u_read_gate.u_gate/SCE`` against 0.55 ns, and no clock pin. The row stays.
 
+Release sign-off of the tree
+----------------------------
+
+In a fresh clone of 797187a with an empty build folder, ``make all`` built final DEF e01c903be9511a29 again, and ``signoff run signoff/mci.toml --release`` gave ``SIGNOFF PASS mci: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the lock checked (2 of 2) and the recorded figures matched (``record``, 22 of 22). Both took 2,924 s together, beside two CI runs, and sign-off's DRC ended 1,969 s and its routing check 2,778 s into the run. The verdict lines are in ``runs/excerpts/r20-release.txt``. The later commits of this run change the timed tests, ``make test-own-checks`` and documents, none of which sign-off reads.
+
 CI
 --
 
-``.ci/run`` in a fresh clone of 50739f4 with an empty build folder, empty HOME and a bare environment gave ``ci: 11 passed, 0 failed`` in 683 s (687 s with its package installs), ``cdc-timed`` 232 s of it, run while the mutants ran. Its routed layout had the final DEF e01c903be9511a29.
+``.ci/run`` in fresh clones with an empty build folder, empty HOME and a bare environment gave ``ci: 11 passed, 0 failed`` each time: on 50739f4 in 683 s (``cdc-timed`` 232 s, beside the mutant run), on da1e433 in 860 s and on ed35d21 in 857 s (``cdc-timed`` 294 s), the last two beside the ``--release`` run and each other. Every routed layout had the final DEF e01c903be9511a29. The package installs add about 4 s, and the wall time of the last run was 861 s.
 
 What ran and what did not
 -------------------------
 
-* Ran: ``make cdc-timed`` and ``make cdc-timed-mutants`` on the tree, the density report on the release GDS (twice, the second time through ``make density-report``) and its test, the joint-input sessions, the electrical check's session, and CI from an empty folder.
-* Not run: sign-off, the flow, the own checks and the views, since nothing they read changed. The figures of the README stay those of runs r18 and r19.
-* Not covered by the timed tests: ``presetn`` together with two core resets, two ``presetn`` pulses in one trial, rounds after the second, a synchronizer that settles late at one edge and in time at the next or resolves to a value its input never held, and a late second stage. The 0.5 ns settling window is a test figure, not one from the kit. The -0.7 ns skew clears ``core_ready`` at the fast corners 0.10 ns after the clock edge, sooner than a flop's clock-to-output, so that case is harsher than a layout can be. The interface's bound of four ``pclk`` cycles on setting ``DROPPED`` is not checked by the timed bench.
+* Ran: ``signoff run --release`` in a fresh clone, ``make cdc-timed`` and ``make cdc-timed-mutants`` on the tree, the density report on the release GDS (twice, the second time through ``make density-report``) and its test, the joint-input sessions, the electrical check's session, and CI from an empty folder.
+* Not run: ``make signoff``, the own checks and the views, since nothing they read changed. The figures of the README stay those of runs r18 and r19.
+* Not covered by the timed tests: ``presetn`` together with two core resets, two ``presetn`` pulses in one trial, rounds after the second, a synchronizer that settles late at one edge and in time at the next or resolves to a value its input never held, and a late second stage. The 0.5 ns settling window is a test figure, not one from the kit. The -0.7 ns skew clears ``core_ready`` at the fast corners 0.10 ns after the clock edge, sooner than a flop's clock-to-output, so that case is harsher than a layout can be.
