@@ -60,12 +60,12 @@ Mutants of the status transfer
 
 The run at 5cf0b1c ended ``cdc-timed mutants: 49 caught, 5 survived, 1 equivalent, 0 without a verdict`` in 997 s, and the step exits 1 on the survivors. The mutants are run through the plain benches only. Among the new checks, ``ack_sync_core_reset``, ``request_sync_apb_clock`` and ``request_sync_apb_reset`` are caught only by the two-edge check.
 
-The survivors are not equivalent, and no check written from the interface and the plan fails them. ``hold_four`` to ``hold_six`` shorten the status hold after a core reset, and four cycles are enough in every modelled case, with late synchronizers too (holds of 4 to 6 passed the all-late run). ``hold_wraps`` makes a status round up to seven ``clk`` cycles longer, well inside the interface's 40-cycle age bound. ``request_no_startup`` lets the first status request follow ``presetn`` three ``pclk`` cycles sooner, which the interface does not bound. Removing the startup hold of the status request therefore has no effect that the interface constrains, and no check was added for it. Each needs a cycle-exact bound on the status round that the specification does not give.
+The survivors are not equivalent, and no check written from the interface and the plan fails them. ``hold_four`` to ``hold_six`` shorten the status hold after a core reset, and four cycles are enough in every modelled case, with late synchronizers too (holds of 4 to 6 passed the all-late status bench, run once outside the test). ``hold_wraps`` makes a status round up to seven ``clk`` cycles longer, far inside the interface's bound of 40 ``pclk`` cycles on the copy's age, which the timed bench does not check. ``request_no_startup`` lets the first status request follow ``presetn`` three ``pclk`` cycles sooner, which the interface does not bound. Removing the startup hold of the status request therefore has no effect that the interface constrains, and no check was added for it. Each needs a cycle-exact bound on the status round that the specification does not give.
 
 Joint timing of gate inputs
 ---------------------------
 
-The layout stages time two inputs of a gate that carry one signal as switching together, the layout tool's default, while sign-off's timer and the views take one input at a time (run r19). A timing session on the release layout's final database, with the views' parasitics and the sign-off constraints, one corner a session, timed every endpoint with the setting on and then off:
+The layout stages time two inputs of a gate that carry one signal as switching together, the layout tool's default, while sign-off's timer and the views take one input at a time (run r19). A timing session on the release layout's final database, with the views' parasitics and the block's constraints, one corner a session, timed every endpoint with the setting on and then off:
 
 .. list-table::
    :header-rows: 1
@@ -128,4 +128,4 @@ What ran and what did not
 
 * Ran: ``signoff run --release`` in a fresh clone, ``make cdc-timed`` and ``make cdc-timed-mutants`` on the tree, the density report on the release GDS (twice, the second time through ``make density-report``) and its test, the joint-input sessions, the electrical check's session, and CI from an empty folder.
 * Not run: ``make signoff``, the own checks and the views, since nothing they read changed. The figures of the README stay those of runs r18 and r19.
-* Not covered by the timed tests: ``presetn`` together with two core resets, two ``presetn`` pulses in one trial, rounds after the second, a synchronizer that settles late at one edge and in time at the next or resolves to a value its input never held, and a late second stage. The 0.5 ns settling window is a test figure, not one from the kit. The -0.7 ns skew clears ``core_ready`` at the fast corners 0.10 ns after the clock edge, sooner than a flop's clock-to-output, so that case is harsher than a layout can be.
+* Not covered by the timed tests: ``presetn`` together with two core resets, two ``presetn`` pulses in one trial, rounds after the second, the interface's bound of 40 ``pclk`` cycles on the status copy's age, a synchronizer that settles late at one edge and in time at the next or resolves to a value its input never held, and a late second stage. The 0.5 ns settling window is a test figure, not one from the kit. The -0.7 ns skew clears ``core_ready`` at the fast corners 0.10 ns after the clock edge, sooner than a flop's clock-to-output, so that case is harsher than a layout can be.
