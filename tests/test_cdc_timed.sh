@@ -373,6 +373,11 @@ if [ "$filter_unsynchronized_ready" -eq 1 ]; then
     'the filter fed past its synchronizer' "$out/filter_unsynchronized/rtl"
 fi
 
+# The age check against a bound of five pclk cycles, which every status round exceeds
+start_case status_age_bound bad_bench status_age_bound 'status copy older than 5 pclk cycles at its next load' \
+  'an age bound shorter than a status round' rtl mci_status_cdc_timed_age_tb \
+  "$status_files tests/cdc/mci_status_cdc_timed_age_tb.sv"
+
 wait
 
 for name in "${cases[@]}"; do

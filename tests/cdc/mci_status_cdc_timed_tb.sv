@@ -54,6 +54,11 @@ module mci_status_cdc_timed_tb;
   // must stay still from one period before the loading edge to a little after it.
   parameter real LOAD_HOLD = 1.0;
 
+  // A read shows a status value at most 40 pclk cycles old, so each loaded value is replaced within that time of
+  // its capture, unless presetn cleared the copy in between.
+  parameter int   AGE_CYCLES = 40;
+  localparam real AGE_LIMIT = AGE_CYCLES * PCLK_PERIOD;
+
   // A trial without fault ends within about 1100 ns of its start
   parameter int  FRESH_LOADS = 2;              // loads of snapshots captured after the last release
   parameter real TRIAL_LIMIT = 1600.0;
@@ -193,6 +198,8 @@ module mci_status_cdc_timed_tb;
   bit   not_captured;
   bit   unknown_snapshot;
   bit   load_uncaptured;
+  bit   too_old;
+  real  loaded_capture;
   bit   capture_unloaded;
   bit   unknown_control;
   bit   early_capture;
@@ -371,6 +378,10 @@ module mci_status_cdc_timed_tb;
         if (capture_edges.size() > load_edges.size() + 1) begin
           capture_unloaded = 1'b1;
         end
+        if (loaded_capture >= 0.0 && $realtime - loaded_capture > AGE_LIMIT) begin
+          too_old = 1'b1;
+        end
+        loaded_capture = captured.exists(value) ? captured[value] : -1.0;
         load_edges.push_back(pclk_edges);
         last_load = $realtime;
       end
@@ -386,6 +397,10 @@ module mci_status_cdc_timed_tb;
 
   always @(posedge block_presetn) begin
     apb_release = $realtime;
+  end
+
+  always @(negedge block_presetn) begin
+    loaded_capture = -1.0;
   end
 
   // TRIAL
@@ -479,6 +494,8 @@ module mci_status_cdc_timed_tb;
     not_captured = 1'b0;
     unknown_snapshot = 1'b0;
     load_uncaptured = 1'b0;
+    too_old = 1'b0;
+    loaded_capture = -1.0;
     capture_unloaded = 1'b0;
     unknown_control = 1'b0;
     early_capture = 1'b0;
@@ -595,6 +612,10 @@ module mci_status_cdc_timed_tb;
     end
     if (load_uncaptured) begin
       record(corner, "load without a capture", resets, offset);
+      failed = 1'b1;
+    end
+    if (too_old) begin
+      record(corner, $sformatf("status copy older than %0d pclk cycles at its next load", AGE_CYCLES), resets, offset);
       failed = 1'b1;
     end
     if (plain && capture_unloaded) begin
