@@ -38,8 +38,10 @@ sed -i '3s/^\([0-9]*\),all,/\1,everything,/' "$work/bad_row/mutants/mutants.csv"
 copy lost_row
 sed -i '0,/^[0-9]*,all,caught,/{//d}' "$work/lost_row/mutants/mutants.csv"
 
+# The first caught mutant of the draw turned into a survivor. Sign-off's proof does not always finish on the same
+# mutants, so no number is fixed here.
 copy flipped
-sed -i 's/^24,all,survived,,/24,all,caught,test=edges,/' "$work/flipped/mutants/mutants.csv"
+sed -i '0,/^\([0-9]*\),all,caught,[^,]*,/s//\1,all,survived,,/' "$work/flipped/mutants/mutants.csv"
 
 for case in no_section bad_row lost_row flipped; do
   if cmp -s "$run/mutants/mutants.csv" "$work/$case/mutants/mutants.csv" && cmp -s "$run/report.json" "$work/$case/report.json"; then
