@@ -187,7 +187,7 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 0
      - 856,743
    * - :doc:`r20-transfer-tests`
-     - ed35d21
+     - b3384e8
      - release 1.4 layout unchanged; timed transfer tests, metal density, joint input timing read
      -
      -
