@@ -338,7 +338,7 @@ In the table, k is the number of ``clk`` edges from the capture edge E to the ed
    * - T-8
      - The status transfer from ``clk`` to ``pclk`` with an acknowledge cut by ``rst_n`` or ``presetn``.
      - minor
-     - A cut acknowledge loads a snapshot that is valid and held stable by the status hold, so the status side needs no filter. During a held core reset and for about ten ``clk`` and three ``pclk`` cycles after it, the copy shows values from before the reset, which the interface now states.
+     - A cut acknowledge loads a snapshot that is valid and held stable by the status hold, so the status side needs no filter. During a held core reset and for a short time after it, the copy shows values from before the reset. The interface bounds that time by 40 ``pclk`` cycles after the release (section Resets).
      - ``make cdc-timed`` has a timed bench of the status transfer since run r19, with the reset trees of the release 1.4 layout. At each ``pclk`` edge that loads the copy, the snapshot must have been still for a ``pclk`` period and be one that the core captured, and every reset must be followed by fresh loads. The RTL passes it (204,888 trials, 0 failed). Since run r20 each loaded value must also be replaced within 40 ``pclk`` cycles of its capture, the interface's bound on a read's age.
    * - T-9
      - A copy of the transfer block without the status hold after a core reset passed the reading's bench.

@@ -140,7 +140,7 @@ Clocks and resets
 
 ``clk`` runs at 8.70 ns and ``pclk`` at 20 ns, asynchronous to each other. In the shift mode both run at 40 ns. Each clock pin drives a short stub into one ``sg13g2_buf_16`` beside it, the root of the block's tree, so the chip's tree sees about 0.02 pF at each clock pin at every corner (``make clock-ports``, run r15). The port budgets count from the mean clock arrival at the block's registers, so the chip balances each clock to that arrival. The insertion delay of each clock at each corner, with that mean, is generated from the run that made the layout, on sign-off's extraction (the hand-off figures, section Clock insertion delay).
 
-Both resets must be asserted and released synchronously to their own clock in operation, within the input delays of their port budgets, and held low for at least two cycles. Only at power-up may they be asynchronous. The budgets of every port, with the block's slack on them at the slow and the fast corner, are in the hand-off figures, section Port budgets.
+Both resets must be asserted and released synchronously to their own clock in operation, within the input delays of their port budgets, and held low for at least two cycles. Only at power-up may they be asynchronous. In a two-state simulation the reset synchronizers start at random, so each clock must run for two cycles with its reset high before the power-up reset, or flops on gated clocks can keep random values. The budgets of every port, with the block's slack on them at the slow and the fast corner, are in the hand-off figures, section Port budgets.
 
 Timing controller and streams
 -----------------------------

@@ -157,7 +157,7 @@ Each of the three streams has its own receiver with three states.
      - After a core reset and after a framing error. Left only at an accepted ``tc_frame_start``
    * - Hunt
      - high
-     - Entered at every accepted ``tc_frame_start``, from any state (a row in progress is abandoned). Words are discarded until one with ``_sof`` high arrives, which is taken as word 0 of row 0
+     - Entered at every accepted ``tc_frame_start``, from any state (a row in progress is abandoned). Words are discarded until one with ``_sof`` high arrives, which is taken as word 0 of row 0. A word transferred at edge F + 1 is already handled by the Hunt
    * - Receive
      - as below
      - Words are written in order. A word whose ``_sof`` is high, or whose ``_sol`` differs from (word index == 0), is a framing error: it is discarded, the row in progress and all later rows of this frame stay missing, the receiver goes to Wait, and the stream's error counter counts one
@@ -169,7 +169,7 @@ Preload and refill
 
 At a frame start the row streams preload rows 0 to 3 and the vector stream block rows 0 to 2. With ``valid`` held high from then on, ``ready`` is high from edge F + 1, where F is the edge that samples ``tc_frame_start``, and the transfers of the preload take place at edges F + 2 onwards without a gap (1368 row words and 513 vector words).
 
-Row r (r >= 4) goes into the macro that held row r - 6, which line r - 4 is the last to use. It is written once line r - 4 has read its last word, at most 1380 cycles after that line's start. Block row b (b >= 3) goes into the macro that held block row b - 4, once line 8b - 17 has read its last word. So at the panel's line period of about 2083 cycles each refill has 700 cycles of horizontal blanking for its 342 words.
+Row r (r >= 4) goes into the macro that held row r - 6, which line r - 4 is the last to use. It is written once line r - 4 has read its last word. Its first word can be transferred from edge T + 1380 on, where T samples the start of line r - 4, and not earlier. Block row b (b >= 3) goes into the macro that held block row b - 4, once line 8b - 17 has read its last word. Its first word can be transferred from edge T + 1380 on, where T samples the start of line 8b - 17, and not earlier. So at the panel's line period of about 2083 cycles each refill has 700 cycles of horizontal blanking for its 342 words.
 
 Readable rows
 ~~~~~~~~~~~~~
@@ -237,7 +237,7 @@ The registers sit in the ``pclk`` domain. Addresses are byte addresses of 32-bit
      - W
      - 0 ``COMMIT``
      - 0
-     - Writing 1 sends the shadow registers to the core. Refused with ``pslverr`` while ``STATUS.BUSY`` is 1. Reads 0
+     - Writing 1 sends the shadow registers to the core. Refused with ``pslverr`` while ``STATUS.BUSY`` is 1. Writing 0 has no effect and is never refused. Reads 0
    * - 0x004
      - ``PHASE``
      - RW
@@ -273,7 +273,7 @@ The registers sit in the ``pclk`` domain. Addresses are byte addresses of 32-bit
      - R
      - 0 ``BUSY``, 1 ``CONFIGURED``, 2 ``DROPPED``, 31:16 ``FRAME``
      - 0
-     - ``BUSY``: a commit is in transfer, for 8 to 10 ``pclk`` cycles (up to 12 when a synchronizer settles late) with the core out of reset. ``CONFIGURED``: a commit has taken effect since the last core reset. ``DROPPED``: a core reset came after the last accepted commit had reached the core, so that commit may have been cleared and must be repeated. It is set at most four ``pclk`` cycles after the edge that samples ``rst_n`` low, and cleared by the next accepted ``COMMIT`` and by ``presetn``. ``FRAME``: accepted frame starts since the last core reset
+     - ``BUSY``: a commit is in transfer, for 8 to 10 ``pclk`` cycles (up to 12 when a synchronizer settles late) with the core out of reset. The core has taken the commit by the time ``BUSY`` falls. ``CONFIGURED``: a commit has taken effect since the last core reset. ``DROPPED``: a core reset came after the last accepted commit had reached the core, so that commit may have been cleared and must be repeated. It is set at most four ``pclk`` cycles after the edge that samples ``rst_n`` low, and cleared by the next accepted ``COMMIT`` and by ``presetn``. ``FRAME``: accepted frame starts since the last core reset
    * - 0x024
      - ``COMMIT_FRAME``
      - R
@@ -299,7 +299,7 @@ The registers sit in the ``pclk`` domain. Addresses are byte addresses of 32-bit
      - 0
      - Output pixels with neither co-located row, and footprint words still missing when their pixel was due
 
-Unused bits read 0 and writes to them are ignored. Counters wrap. Every field from 0x020 to 0x030 except ``BUSY`` is counted in the core and copied to the APB side continuously, so a read shows a value at most 40 ``pclk`` cycles old. An access to an address that is not listed, or a write to a read-only register, completes with ``pslverr`` and no effect (reads return 0).
+Unused bits read 0 and writes to them are ignored. Counters wrap. Every field from 0x020 to 0x030 except ``BUSY`` is counted in the core and copied to the APB side continuously, so a read shows a value at most 40 ``pclk`` cycles old. A pixel is counted at most 20 cycles before its output register is loaded. An access to an address that is not listed, or a write to a read-only register, completes with ``pslverr`` and no effect (reads return 0).
 
 APB timing
 ~~~~~~~~~~
@@ -332,7 +332,7 @@ Requests that meet
 Resets
 ------
 
-``rst_n`` and ``presetn`` are sampled by their own clock, so in operation both must be asserted and released synchronously to it (input delay at most 2.0 ns for ``rst_n`` and 9.0 ns for ``presetn``). The clock must run while a reset is held, and each reset must be held low for at least two cycles. A reset takes effect at the first edge E that samples the pin low: every ready, ``pix_valid``, ``pix_sof``, ``pix_sol``, ``pix_eol`` and ``pix_data`` (or ``pready``, ``pslverr`` and ``prdata``) is low from E on, and the domain's logic is in reset right after E. A transfer at E itself is taken by logic that is not yet in reset. After the pin rises at edge R (the first edge that samples it high), the domain's logic works from edge R + 2 on, and a strobe, stream word or APB access presented before that is not taken. In test mode the pin drives the reset of every flop directly.
+``rst_n`` and ``presetn`` are sampled by their own clock, so in operation both must be asserted and released synchronously to it (input delay at most 2.0 ns for ``rst_n`` and 9.0 ns for ``presetn``). The clock must run while a reset is held, and each reset must be held low for at least two cycles. At power-up a reset may be asserted before its clock starts, and is then held for at least two cycles of the running clock. A reset takes effect at the first edge E that samples the pin low: every ready, ``pix_valid``, ``pix_sof``, ``pix_sol``, ``pix_eol`` and ``pix_data`` (or ``pready``, ``pslverr`` and ``prdata``) is low from E on, and the domain's logic is in reset right after E. A transfer at E itself is taken by logic that is not yet in reset. After the pin rises at edge R (the first edge that samples it high), the domain's logic works from edge R + 2 on, and a strobe, stream word or APB access presented before that is not taken. In test mode the pin drives the reset of every flop directly.
 
 .. list-table::
    :header-rows: 1
@@ -340,11 +340,11 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - The core returns to its reset state: active configuration at reset values, ``CONFIGURED`` 0, counters 0, every row and block row missing, receivers in Wait, no line in progress, every ready and ``pix_valid`` low. The APB registers keep their values, so software must commit again; ``STATUS.CONFIGURED`` shows when it has. A commit in transfer whose acknowledge the reset cuts short completes with its own values once the core is out of reset, since an acknowledge ends a transfer only when it is seen at two successive ``pclk`` edges, and ``BUSY`` reads 1 until it has. A commit whose transfer had ended when the reset came is cleared with the core's state if it had not yet taken effect, and ``STATUS.DROPPED`` then reads 1. ``DROPPED`` is also set when the reset came after the commit took effect, since the reset returns the active configuration to reset values, and when a short reset lets the core capture the same commit again. A repeated commit of the same values is harmless. ``COMMIT`` is accepted while the core is held in reset whenever ``BUSY`` reads 0, and the core captures it after the release. During the reset and for about ten ``clk`` and three ``pclk`` cycles after it the status copy shows values from before the reset
+     - The core returns to its reset state: active configuration at reset values, ``CONFIGURED`` 0, counters 0, every row and block row missing, receivers in Wait, no line in progress, every ready and ``pix_valid`` low. The APB registers keep their values, so software must commit again; ``STATUS.CONFIGURED`` shows when it has. A commit in transfer whose acknowledge the reset cuts short completes with its own values once the core is out of reset, since an acknowledge ends a transfer only when it is seen at two successive ``pclk`` edges, and ``BUSY`` reads 1 until it has. A commit whose transfer had ended when the reset came is cleared with the core's state if it had not yet taken effect, and ``STATUS.DROPPED`` then reads 1. ``DROPPED`` is also set when the reset came after the commit took effect, since the reset returns the active configuration to reset values, and when a short reset lets the core capture the same commit again. A repeated commit of the same values is harmless. ``COMMIT`` is accepted while the core is held in reset whenever ``BUSY`` reads 0, and the core captures it after the release. During the reset and for at most 40 ``pclk`` cycles after R, status reads can show values from before the reset
    * - ``presetn`` alone
-     - The APB registers and the APB side of both transfers return to reset values, and ``pready`` is low. The core keeps running on its active configuration. A commit in transfer either takes effect with its own values, if the core had seen its request, or is dropped, and ``COMMIT_FRAME`` tells which. It never delivers a mix of old and new values, because the transfer register is cleared by no reset and cannot be written while the request or acknowledge is high. ``BUSY`` reads 1 for the first three cycles after the release while the transfer settles. ``DROPPED`` reads 0, and a later core reset does not report a commit accepted before ``presetn``
+     - The APB registers and the APB side of both transfers return to reset values, and ``pready`` is low. The core keeps running on its active configuration. A commit in transfer either takes effect with its own values, if the core had seen its request, or is dropped, and ``COMMIT_FRAME`` tells which. It never delivers a mix of old and new values, because the transfer register is cleared by no reset and cannot be written while the request or acknowledge is high. The core has seen the request when ``presetn`` is sampled low three or more ``pclk`` cycles after the edge that decodes the ``COMMIT`` write. ``BUSY`` reads 1 in the accesses decoded at edges R + 2 to R + 4 while the transfer settles. ``DROPPED`` reads 0, and a later core reset does not report a commit accepted before ``presetn``. Status fields other than ``BUSY`` and ``DROPPED`` read 0 until the first status copy, at most 40 ``pclk`` cycles after R
    * - Both
-     - As both rows above
+     - As both rows above. Status fields other than ``BUSY`` and ``DROPPED`` read 0 from the edge that samples ``presetn`` low until the first status copy after both releases, at most 40 ``pclk`` cycles after the later release
 
 Changes
 -------
