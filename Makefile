@@ -1,8 +1,36 @@
 FLOW_THREADS ?= 4
+# SPEED GRADE
+# GRADE=130 builds the 130 MHz grade (clk at 7.69 ns) from the same RTL, floorplan and flow into build/flow130 and
+# signs it off with signoff/mci_130.toml. Only its functional constraints differ (scripts/check_grade_files.py).
+GRADE ?= 115
+ifeq ($(GRADE),115)
 BUILD ?= build/flow
-RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 FUNC_SDC = constraints/mci_func.sdc
+SIGNOFF_CONFIG = signoff/mci.toml
+GRADE_LIMITS = signoff/mci.limits.toml
+SIGNOFF_FULL = build/signoff-full
+GRADE_TAG =
+BENCH_PERIOD_NS = 8.7
+GRADE_SETTINGS =
+else ifeq ($(GRADE),130)
+BUILD ?= build/flow130
+FUNC_SDC = constraints/mci_func_130.sdc
+SIGNOFF_CONFIG = signoff/mci_130.toml
+GRADE_LIMITS = signoff/mci_130.limits.toml
+SIGNOFF_FULL = build/signoff-130
+# Outputs of the grade's own checks and hand-off land beside the 115 MHz grade's, with this tag.
+GRADE_TAG = _130
+# The bench runs clk at the design description's period, on its 50 ps grid.
+BENCH_PERIOD_NS = 7.7
+# The layout stages read the grade's own settings after flow/settings.tcl.
+GRADE_SETTINGS = flow/grade_130.tcl
+else
+$(error GRADE is 115 or 130, not $(GRADE))
+endif
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 SHIFT_SDC = constraints/mci_shift.sdc
+SDC_func = $(FUNC_SDC)
+SDC_shift = $(SHIFT_SDC)
 LOGS = $(BUILD)/logs
 HOOKS = tools/hooks
 # The GDS merge needs a Python with klayout's module.
@@ -12,10 +40,11 @@ export PYTHON_EXE
 include tools/tools.mk
 
 export FLOW_THREADS
+export FLOW_GRADE_SETTINGS = $(GRADE_SETTINGS)
 export STAMP_TEXT = $(TOOL_VERSIONS)
 STAMP = scripts/stamp_inputs.sh
 RUN = scripts/run_stage.sh
-LAYOUT_COMMON = flow/settings.tcl flow/libraries.tcl /opt/signoff/sdc.tcl
+LAYOUT_COMMON = flow/settings.tcl flow/libraries.tcl /opt/signoff/sdc.tcl $(GRADE_SETTINGS)
 
 .PHONY: all synth floorplan scan_swap power_grid global_place scan_stitch place timing check-floorplan picture channel-picture \
   cts timing-cts global_route congestion-picture detail_route route eco final signoff signoff-early test-flow FORCE
@@ -159,20 +188,20 @@ $(BUILD)/final/mci.gds: $(BUILD)/final/mci.def
 timing: $(BUILD)/timing_func.txt $(BUILD)/timing_shift.txt
 
 $(BUILD)/timing_%.stamp: $(BUILD)/detail_place.odb FORCE
-	@$(STAMP) $@ $(BUILD)/detail_place.odb constraints/mci_$*.sdc flow/report_timing.tcl $(LAYOUT_COMMON)
+	@$(STAMP) $@ $(BUILD)/detail_place.odb $(SDC_$*) flow/report_timing.tcl $(LAYOUT_COMMON)
 
 $(BUILD)/timing_%.txt: $(BUILD)/timing_%.stamp
-	@FLOW_IN=$(BUILD)/detail_place.odb FLOW_SDC=constraints/mci_$*.sdc FLOW_MODE=$* FLOW_OUT=$(BUILD) \
+	@FLOW_IN=$(BUILD)/detail_place.odb FLOW_SDC=$(SDC_$*) FLOW_MODE=$* FLOW_OUT=$(BUILD) \
 	  $(RUN) timing_$* $(LOGS)/timing_$*.log $(LAYOUT) flow/report_timing.tcl
 	@cat $@
 
 timing-cts: $(BUILD)/cts/timing_func.txt $(BUILD)/cts/timing_shift.txt
 
 $(BUILD)/cts/timing_%.stamp: $(BUILD)/clock_tree.odb FORCE
-	@$(STAMP) $@ $(BUILD)/clock_tree.odb constraints/mci_$*.sdc flow/report_timing.tcl $(LAYOUT_COMMON)
+	@$(STAMP) $@ $(BUILD)/clock_tree.odb $(SDC_$*) flow/report_timing.tcl $(LAYOUT_COMMON)
 
 $(BUILD)/cts/timing_%.txt: $(BUILD)/cts/timing_%.stamp
-	@FLOW_IN=$(BUILD)/clock_tree.odb FLOW_SDC=constraints/mci_$*.sdc FLOW_MODE=$* FLOW_OUT=$(BUILD)/cts FLOW_CLOCK_TREE=1 FLOW_CORNERS="slow fast" \
+	@FLOW_IN=$(BUILD)/clock_tree.odb FLOW_SDC=$(SDC_$*) FLOW_MODE=$* FLOW_OUT=$(BUILD)/cts FLOW_CLOCK_TREE=1 FLOW_CORNERS="slow fast" \
 	  $(RUN) timing_cts_$* $(LOGS)/timing_cts_$*.log $(LAYOUT) flow/report_timing.tcl
 	@cat $@
 
@@ -213,9 +242,9 @@ SIGNOFF_FLAGS ?=
 signoff: all
 	@test -n "$(HANDOFF_RUN)" || { echo "signoff: name the run for the hand-off figures, HANDOFF_RUN=rNN" >&2; exit 2; }
 	@mkdir -p build
-	flock build/signoff.lock signoff run signoff/mci.toml $(SIGNOFF_FLAGS) --out build/signoff-full < /dev/null \
-	  > build/signoff-full.log 2>&1; \
-	  status=$$?; tail -n 1 build/signoff-full.log; exit $$status
+	flock build/signoff.lock signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL) < /dev/null \
+	  > $(SIGNOFF_FULL).log 2>&1; \
+	  status=$$?; tail -n 1 $(SIGNOFF_FULL).log; exit $$status
 	$(MAKE) mutant-list own-checks slew-report power-ratio-final path-groups handoff-figures views test-compare-views
 
 # Drawn mutants and their verdicts, against those of the last release
@@ -283,7 +312,7 @@ test-pgrid:
 # OWN CHECKS
 # What sign-off does not measure: skew and insertion delay with the macros' clock pins, drop at every clock cell
 # at sign-off's virus power, the four-state reset simulation and the scan flush.
-SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_OUT ?= $(SIGNOFF_FULL)
 CLOCK_OUT ?= $(BUILD)/clocks
 
 .PHONY: clock-report clock-ports signoff-clock-drop reset-timing reset-x scan-flush read-registers own-checks spares
@@ -315,7 +344,7 @@ clock-ports: $(BUILD)/final/mci.gds
 	@cat $(CLOCK_OUT)/clock_ports.txt
 
 reset-timing: $(BUILD)/final/mci.gds
-	RESET_DEF=$(BUILD)/final/mci.def RESET_SPEF=$(BUILD)/eco.spef openroad -exit -no_init scripts/reset_timing.tcl \
+	RESET_DEF=$(BUILD)/final/mci.def RESET_SPEF=$(BUILD)/eco.spef RESET_SDC=$(FUNC_SDC) openroad -exit -no_init scripts/reset_timing.tcl \
 	  > $(LOGS)/reset_timing.log 2>&1; status=$$?; grep -E 'worst setup|reset timing' $(LOGS)/reset_timing.log; \
 	  exit $$status
 

@@ -3,7 +3,7 @@
 # final layout and on the same synthesized netlist laid out again with the first power grid, that of b11abb9.
 IRMAPS = build/irmaps
 IRMAPS_THREADS ?= 4
-IRMAPS_VCD ?= build/power/final
+IRMAPS_VCD ?= build/power$(GRADE_TAG)/final
 IRMAPS_SCALE_PCT ?= 1.6
 IRMAPS_PICTURES = runs/ir
 IRMAPS_RUNS = workload virus

@@ -1,7 +1,7 @@
 # WORST PATHS BY GROUP
 # The final layout's worst setup and hold path of each path group at the slow and fast corners, timed with the
 # parasitics that sign-off extracted from it.
-SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_OUT ?= $(SIGNOFF_FULL)
 PATHS_OUT ?= $(BUILD)/paths
 PATHS_THREADS ?= 2
 # The groups are timed with the cell Liberty that sign-off names for each corner.

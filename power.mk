@@ -7,11 +7,11 @@ POWER_THREADS ?= 4
 
 power-ratio: $(BUILD)/detail_place.odb
 	scripts/power_ratio.sh --netlist $(BUILD)/detail_place.v --def $(BUILD)/detail_place.def \
-	  --threads $(POWER_THREADS) --out build/power
+	  --period-ns $(BENCH_PERIOD_NS) --sdc $(FUNC_SDC) --threads $(POWER_THREADS) --out build/power$(GRADE_TAG)
 
 power-ratio-final: $(BUILD)/final/mci.def
 	scripts/power_ratio.sh --netlist $(BUILD)/final/mci.v --def $(BUILD)/final/mci.def --spef $(BUILD)/eco.spef \
-	  --clock-tree --threads $(POWER_THREADS) --out build/power/final
+	  --clock-tree --period-ns $(BENCH_PERIOD_NS) --sdc $(FUNC_SDC) --threads $(POWER_THREADS) --out build/power$(GRADE_TAG)/final
 
 test-power:
 	bash tests/test_power_ratio.sh build/tests/power

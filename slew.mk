@@ -23,7 +23,7 @@ slew-report: $(foreach mode,$(SLEW_MODES),$(addprefix slew-report-$(mode)-,$(SLE
 
 slew-report-%:
 	@mkdir -p $(SLEW_OUT)/$(call slew_mode,$*)
-	@SLEW_CORNER=$(call slew_corner,$*) SLEW_SDC=constraints/mci_$(call slew_mode,$*).sdc \
+	@SLEW_CORNER=$(call slew_corner,$*) SLEW_SDC=$(SDC_$(call slew_mode,$*)) \
 	  SLEW_OUT=$(SLEW_OUT)/$(call slew_mode,$*) $(SLEW_ENV) \
 	  openroad -threads $(SLEW_THREADS) -exit -no_init scripts/slew_report.tcl \
 	  > $(SLEW_OUT)/$(call slew_mode,$*)/$(call slew_corner,$*).log 2>&1 || \

@@ -88,6 +88,42 @@ foreach port {clk pclk} {
   set_dont_touch [$root getName]
 }
 
+# MACRO CLOCK DRIVERS
+# Where macro_clock_driver names a cell, each tree buffer that drives only macro clock pins takes that cell. A
+# macro's access time grows with the slew at its clock pin, and the tree builder sizes its leaves for the slew
+# limit alone.
+if {$macro_clock_driver ne ""} {
+  set driver_master [[ord::get_db] findMaster $macro_clock_driver]
+  if {$driver_master eq "NULL"} {
+    error "macro clock drivers: no cell $macro_clock_driver"
+  }
+  set resized {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm A_CLK] getNet]
+    if {$net eq "NULL"} {
+      error "macro clock drivers: [$inst getName]/A_CLK is not connected"
+    }
+    set driver ""
+    set macro_loads_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+        set macro_loads_only 0
+      }
+    }
+    if {$driver eq "" || !$macro_loads_only || ![string match clkbuf_* [$driver getName]]} continue
+    if {[[$driver getMaster] getName] ne $macro_clock_driver && [lsearch -exact $resized [$driver getName]] < 0} {
+      puts "macro clock drivers: [$driver getName] [[$driver getMaster] getName] to $macro_clock_driver"
+      $driver swapMaster $driver_master
+      lappend resized [$driver getName]
+    }
+  }
+  puts "macro clock drivers: [llength $resized] tree buffers resized"
+  detailed_placement
+}
+
 # Macro clock pins against their read registers as the tree built them, reported for comparison with the
 # repaired tree, which the checks below limit
 source scripts/macro_clocks.tcl
@@ -115,7 +151,7 @@ repair_design
 # The hooks add the options that keep registers where the tree clustered them.
 set repair_options {}
 source_hooks repair
-repair_timing -setup {*}$repair_options
+repair_timing -setup {*}$repair_options {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 
 # Shift paths into the scan inputs get their hold repair under the shift constraints, then the functional
@@ -127,7 +163,7 @@ source flow/reset_paths.tcl
 # Hold repair under the shift constraints does not see the reset assertion paths, which only the functional
 # constraints time, and a delay that it adds on a scan output's wire lies on the reset path to that output too.
 # Functional setup repair therefore runs again for what it broke, and functional hold repair for what that changed.
-repair_timing -setup {*}$repair_options
+repair_timing -setup {*}$repair_options {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 detailed_placement
 check_placement -verbose

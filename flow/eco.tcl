@@ -52,7 +52,7 @@ foreach net [concat [check_tree scan_en 8] [check_tree test_mode 8]] {
 # The hooks add the options that keep registers where the tree clustered them.
 set repair_options {}
 source_hooks repair
-repair_timing -setup {*}$repair_options
+repair_timing -setup {*}$repair_options {*}$setup_repair_options
 repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
 read_sdc $::env(FLOW_SHIFT_SDC)
 repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
@@ -61,7 +61,7 @@ source flow/reset_paths.tcl
 # Hold repair under the shift constraints does not see the reset assertion paths, which only the functional
 # constraints time, and a delay that it adds on a scan output's wire lies on the reset path to that output too.
 # Functional setup repair therefore runs again for what it broke, and functional hold repair for what that changed.
-repair_timing -setup {*}$repair_options
+repair_timing -setup {*}$repair_options {*}$setup_repair_options
 repair_timing -hold -hold_margin $eco_hold_margin {*}$repair_options
 detailed_placement
 global_route -end_incremental -allow_congestion

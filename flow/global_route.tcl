@@ -41,7 +41,7 @@ repair_design
 # The hooks add the options that keep registers where the tree clustered them.
 set repair_options {}
 source_hooks repair
-repair_timing -setup {*}$repair_options
+repair_timing -setup {*}$repair_options {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 
 # Shift paths into the scan inputs get their hold repair under the shift constraints, then the functional
@@ -53,7 +53,7 @@ source flow/reset_paths.tcl
 # Hold repair under the shift constraints does not see the reset assertion paths, which only the functional
 # constraints time, and a delay that it adds on a scan output's wire lies on the reset path to that output too.
 # Functional setup repair therefore runs again for what it broke, and functional hold repair for what that changed.
-repair_timing -setup {*}$repair_options
+repair_timing -setup {*}$repair_options {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin {*}$repair_options
 detailed_placement
 file delete -force $congestion_report

@@ -1,3 +1,10 @@
+# SPEED GRADE
+# Every layout stage reads this file after flow/settings.tcl, so a speed grade's own settings file, named by
+# FLOW_GRADE_SETTINGS, is read here and overrides the settings that it names.
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}
+
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 

@@ -83,3 +83,10 @@ set scan_chains_apb 1
 # ROUTING
 set signal_layer_bottom Metal2
 set signal_layer_top Metal5
+
+# SPEED GRADE
+# Options that the setup repairs after the clock tree add to their own. A speed grade's settings file, named by
+# FLOW_GRADE_SETTINGS (flow/grade_130.tcl for the 130 MHz grade), may set them; flow/libraries.tcl reads it.
+set setup_repair_options {}
+# A cell for the tree buffers that drive only macro clock pins, or {} to keep the tree builder's choice
+set macro_clock_driver {}

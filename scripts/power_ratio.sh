@@ -4,6 +4,9 @@ netlist=build/flow/detail_place.v
 def=build/flow/detail_place.def
 spef=""
 clock_tree=0
+# The bench's clk period and the functional constraints of the speed grade
+period_ns=8.7
+sdc=constraints/mci_func.sdc
 threads=4
 out=build/power
 declare -A from=()
@@ -14,6 +17,8 @@ while [ $# -gt 0 ]; do
     --def) def=$2; shift 2 ;;
     --spef) spef=$2; shift 2 ;;
     --clock-tree) clock_tree=1; shift ;;
+    --period-ns) period_ns=$2; shift 2 ;;
+    --sdc) sdc=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --workload-from) from[workload]=$2; shift 2 ;;
@@ -121,7 +126,7 @@ if [ "$simulate" -eq 1 ]; then
   # A first run of each test finds the line that the bench names for the power window, and a second dumps it.
   simulate_run() {
     local run=$1
-    local options=("+test=$run" +verilator+rand+reset+2 +verilator+seed+1)
+    local options=("+test=$run" "+period_ns=$period_ns" +verilator+rand+reset+2 +verilator+seed+1)
     "$out/obj/power_sim" "${options[@]}" > "$out/$run/window.log" 2>&1 || true
     local line
     line=$(sed -n 's/^power window: line \([0-9][0-9]*\) .*/\1/p' "$out/$run/window.log")
@@ -153,7 +158,7 @@ done
 # Both runs take the same layout and parasitics, two at a time.
 for run in $runs; do
   POWER_THREADS=$(( threads > 1 ? threads / 2 : 1 )) POWER_DEF=$out/design/mci.def \
-    POWER_SPEF=${spef:+$out/design/mci.spef} POWER_CLOCK_TREE=$clock_tree \
+    POWER_SPEF=${spef:+$out/design/mci.spef} POWER_CLOCK_TREE=$clock_tree POWER_SDC=$sdc \
     POWER_SCOPE=TOP/mci_power_tb/bench/dut POWER_VCD=$out/$run/activity.vcd POWER_OUT=$out/$run \
     timed "power_$run" openroad -no_init -exit scripts/power_report.tcl > "$out/$run/power.log" 2>&1 &
 done

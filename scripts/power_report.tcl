@@ -16,7 +16,7 @@ set_thread_count $::env(POWER_THREADS)
 # DESIGN
 read_def $::env(POWER_DEF)
 set ::clock_tree_built $::env(POWER_CLOCK_TREE)
-read_sdc constraints/mci_func.sdc
+read_sdc [expr {[info exists ::env(POWER_SDC)] ? $::env(POWER_SDC) : "constraints/mci_func.sdc"}]
 
 # PARASITICS
 # A routed layout brings its extracted SPEF. Before routing, wires are estimated from the placement with the
