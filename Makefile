@@ -392,3 +392,5 @@ include masks.mk
 include eco.mk
 include cdc.mk
 include density.mk
+include fill.mk
+include grades.mk
