@@ -4,6 +4,7 @@
 HANDOFF_RUN ?=
 HANDOFF = build/handoff$(GRADE_TAG)
 HANDOFF_DOC ?= doc/handoff$(GRADE_TAG).rst
+HANDOFF_TITLE ?= Hand-off figures$(if $(GRADE_TAG), of the $(GRADE) MHz grade)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_THREADS ?= 4
 HANDOFF_VCD ?= build/power$(GRADE_TAG)/final
@@ -32,7 +33,7 @@ handoff-figures: $(HANDOFF_SESSIONS) $(HANDOFF_IR) scripts/handoff_figures.py sc
 	  --limits $(GRADE_LIMITS) --config $(HANDOFF_CONFIG) \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	  --liberty $(HANDOFF_CELL_LIBRARY_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib --fill-script flow/detail_route.tcl \
-	  --chip-drop-mv $(HANDOFF_CHIP_DROP_MV) --out $(HANDOFF_DOC)
+	  --chip-drop-mv $(HANDOFF_CHIP_DROP_MV) --title "$(HANDOFF_TITLE)" --out $(HANDOFF_DOC)
 
 # One session for each mode and corner, on sign-off's extraction of that corner.
 define handoff_session
