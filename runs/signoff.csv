@@ -19,6 +19,26 @@ mci,setup_slack_ns,1.06211
 mci,synth_cells,27801
 mci,timed_endpoints,32995
 mci,wire_length_um,3.44459e+06
+mci_130,bench_active_end_ns,109683
+mci_130,bench_active_start_ns,99164.4
+mci_130,bench_first_pixel_cycles,27
+mci_130,bench_first_pixel_spread_cycles,0
+mci_130,bench_pixels_per_kcycle,1000
+mci_130,bench_sram_reads_per_kcycle,2362
+mci_130,cell_area_um2,857054
+mci_130,core_area_um2,5.17563e+06
+mci_130,die_area_um2,5.2882e+06
+mci_130,excepted_endpoints,692
+mci_130,exceptions,14
+mci_130,first_pixel_cycles_between_runs,0
+mci_130,hold_slack_ns,0.090687
+mci_130,max_delays_ns,67.69
+mci_130,period_ns,7.69
+mci_130,power_mw,93.3415
+mci_130,setup_slack_ns,0.144279
+mci_130,synth_cells,27828
+mci_130,timed_endpoints,32995
+mci_130,wire_length_um,3.45545e+06
 mci_eco,bench_active_end_ns,123570
 mci_eco,bench_active_start_ns,111686
 mci_eco,bench_first_pixel_cycles,27
