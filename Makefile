@@ -46,7 +46,7 @@ STAMP = scripts/stamp_inputs.sh
 RUN = scripts/run_stage.sh
 LAYOUT_COMMON = flow/settings.tcl flow/libraries.tcl /opt/signoff/sdc.tcl $(GRADE_SETTINGS)
 
-.PHONY: all synth floorplan scan_swap power_grid global_place scan_stitch place timing check-floorplan picture channel-picture \
+.PHONY: all synth floorplan scan_swap power_grid global_place scan_stitch place timing check-floorplan picture channel-picture layout-picture \
   cts timing-cts global_route congestion-picture detail_route route eco final signoff signoff-early test-flow FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(BUILD)/timing_%.stamp $(BUILD)/cts/timing_%.stamp
@@ -223,6 +223,13 @@ picture: $(BUILD)/detail_place.png
 $(BUILD)/detail_place.png: $(BUILD)/detail_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(BUILD)/detail_place.def FLOW_PICTURE=$@ \
 	  openroad -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# The final layout, whole, as in runs/layout.png (115 MHz grade) and runs/layout-130.png
+layout-picture: $(BUILD)/final/layout.png
+
+$(BUILD)/final/layout.png: $(BUILD)/final/mci.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$< FLOW_PICTURE=$@ openroad -gui -exit flow/picture.tcl > $(LOGS)/layout_picture.log 2>&1
+	@test -s $@ || { tail -n 5 $(LOGS)/layout_picture.log; exit 1; }
 
 # A close-up of the south channel's middle column, with the read registers marked along both pin edges.
 CHANNEL_AREA ?= 1000 150 1900 460

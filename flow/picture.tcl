@@ -24,5 +24,10 @@ if {[info exists ::env(FLOW_HIGHLIGHT_NETS)]} {
 if {[info exists ::env(FLOW_AREA)]} {
   save_image -area $::env(FLOW_AREA) -resolution 0.6 $::env(FLOW_PICTURE)
 } else {
-  save_image -resolution 2 $::env(FLOW_PICTURE)
+  # The whole die, at 1.9 um a pixel. Without -area an offscreen session wrote no image (GUI-0078).
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set um [expr {double([$block getDefUnits])}]
+  save_image -area [list [expr {[$die xMin] / $um}] [expr {[$die yMin] / $um}] [expr {[$die xMax] / $um}] \
+    [expr {[$die yMax] / $um}]] -resolution 1.9 $::env(FLOW_PICTURE)
 }
