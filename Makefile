@@ -27,6 +27,10 @@ GRADE_SETTINGS = flow/grade_130.tcl
 else
 $(error GRADE is 115 or 130, not $(GRADE))
 endif
+# The timer warns that clk and pclk have no common period when the grade's 7.69 ns and pclk's 20 ns share none
+# within its search (STA-1010). Every path between them carries a set_max_delay -ignore_clock_latency and a false
+# hold, which take the place of that relation, so the sessions that stop on timing warnings let this one pass.
+TIMING_WARNING_ALLOWED = ^\[WARNING STA-1010\] No common period was found between clocks clk and pclk\.$$
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 SHIFT_SDC = constraints/mci_shift.sdc
 SDC_func = $(FUNC_SDC)

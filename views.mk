@@ -27,7 +27,7 @@ VIEW_CAP_SCALE_fast_1p32V_m40C = 0.88
 # bounds lie between registers of the two clocks, and the view check sees that each port's arcs keep to the
 # clock of its own delays.
 define check_view_log
-@if grep -E '^\[(WARNING STA|ERROR)' $(1); then echo "views: timing warnings in $(1)" >&2; exit 1; fi
+@if grep -E '^\[(WARNING STA|ERROR)' $(1) | grep -v '$(TIMING_WARNING_ALLOWED)'; then echo "views: timing warnings in $(1)" >&2; exit 1; fi
 endef
 
 views: check-views compare-views
