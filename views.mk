@@ -96,7 +96,9 @@ $(VIEWS_OUT)/mci.gds: $(VIEWS_IN)/mci.gds
 	cp $< $@
 
 # OpenSTA reads the netlist, the parasitics and the constraints at each corner, apart from the layout tools.
-# The committed pin order must be that of the final DEF.
+# The committed pin order must be that of the final DEF. It is generated from the 115 MHz grade's layout, whose
+# hash its first line names, so the 130 MHz grade's pin order is compared from the second line on.
+PIN_ORDER_FROM = $(if $(GRADE_TAG),2,1)
 $(VIEWS_WORK)/check_views.txt: $(VIEW_FILES) $(VIEWS_WORK)/mci_func_views.sdc scripts/check_views.py \
   scripts/pin_order.py scripts/check_view_sdc.tcl scripts/unclocked_registers.tcl rtl/mci.sv doc/pins.rst
 	python3 scripts/check_views.py --rtl rtl/mci.sv --settings flow/settings.tcl --def $(VIEWS_IN)/mci.def \
@@ -111,7 +113,9 @@ $(VIEWS_WORK)/check_views.txt: $(VIEW_FILES) $(VIEWS_WORK)/mci_func_views.sdc sc
 	  grep '^view sdc:' $(VIEWS_LOGS)/view_sdc_$${sdc%.sdc}_$$corner.log >> $@.part; \
 	done; done
 	python3 scripts/pin_order.py --def $(VIEWS_IN)/mci.def --out $(VIEWS_WORK)/pins.rst > /dev/null
-	@cmp -s $(VIEWS_WORK)/pins.rst doc/pins.rst || { cat $@.part; \
+	@tail -n +$(PIN_ORDER_FROM) $(VIEWS_WORK)/pins.rst > $(VIEWS_WORK)/pins_body.rst
+	@tail -n +$(PIN_ORDER_FROM) doc/pins.rst > $(VIEWS_WORK)/pins_committed.rst
+	@cmp -s $(VIEWS_WORK)/pins_body.rst $(VIEWS_WORK)/pins_committed.rst || { cat $@.part; \
 	  echo "views: doc/pins.rst is not the pin order of $(VIEWS_IN)/mci.def, see make pin-order" >&2; exit 1; }
 	@mv $@.part $@
 	@cat $@
