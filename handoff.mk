@@ -45,7 +45,7 @@ $(HANDOFF)/timing/$(1)_$(2)/worst.tsv: $(BUILD)/final/mci.def $(HANDOFF_SIGNOFF)
 	  HANDOFF_MACRO_LIBRARY_DIR=$(HANDOFF_MACRO_LIBRARY_DIR) HANDOFF_OUT=$$(@D) \
 	  openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_clocks.tcl > $$(@D).log 2>&1 || \
 	  { tail -n 20 $$(@D).log; exit 1; }
-	@if grep -E '^\[(WARNING STA|ERROR)' $$(@D).log | grep -v '$(TIMING_WARNING_ALLOWED)'; then echo "handoff figures: timing warnings in $$(@D).log" >&2; \
+	@if grep -E '^\[(WARNING STA|ERROR)' $$(@D).log | grep -v '$$(TIMING_WARNING_ALLOWED)'; then echo "handoff figures: timing warnings in $$(@D).log" >&2; \
 	  rm -f $$@; exit 1; fi
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session,$(mode),$(corner)))))
