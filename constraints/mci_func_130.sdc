@@ -72,9 +72,9 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 # TEST PORTS
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$outside -max 3.08 [concat $core_scan_inputs [get_ports {scan_en test_mode}]]
+set_input_delay {*}$outside -max 3.076 [concat $core_scan_inputs [get_ports {scan_en test_mode}]]
 set_input_delay {*}$outside -min 0.0 [concat $core_scan_inputs [get_ports {scan_en test_mode}]]
-set_output_delay {*}$outside -max 3.08 $core_scan_outputs
+set_output_delay {*}$outside -max 3.076 $core_scan_outputs
 set_output_delay {*}$outside -min 0.0 $core_scan_outputs
 
 set_input_delay {*}$apb_outside -max 8.0 [get_ports {scan_in[7]}]

@@ -15,9 +15,9 @@ import sys
 SDC_CHANGES = {
     "create_clock -name clk -period 8.70 [get_ports clk]": ["create_clock -name clk -period 7.69 [get_ports clk]"],
     "set_input_delay {*}$outside -max 3.48 [concat $core_scan_inputs [get_ports {scan_en test_mode}]]":
-        ["set_input_delay {*}$outside -max 3.08 [concat $core_scan_inputs [get_ports {scan_en test_mode}]]"],
+        ["set_input_delay {*}$outside -max 3.076 [concat $core_scan_inputs [get_ports {scan_en test_mode}]]"],
     "set_output_delay {*}$outside -max 3.48 $core_scan_outputs":
-        ["set_output_delay {*}$outside -max 3.08 $core_scan_outputs"],
+        ["set_output_delay {*}$outside -max 3.076 $core_scan_outputs"],
     "set_max_delay 8.70 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]":
         ["set_max_delay 7.69 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]"],
 }
