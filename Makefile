@@ -31,6 +31,8 @@ endif
 # within its search (STA-1010). Every path between them carries a set_max_delay -ignore_clock_latency and a false
 # hold, which take the place of that relation, so the sessions that stop on timing warnings let this one pass.
 TIMING_WARNING_ALLOWED = ^\[WARNING STA-1010\] No common period was found between clocks clk and pclk\.$$
+# The same warning as OpenSTA's own binary prints it
+STA_WARNING_ALLOWED = ^Warning 1010: No common period was found between clocks clk and pclk\.$$
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
 SHIFT_SDC = constraints/mci_shift.sdc
 SDC_func = $(FUNC_SDC)

@@ -138,7 +138,7 @@ $(VIEWS_WORK)/port_timing_%.tsv: $(VIEWS_OUT)/mci.v $(VIEW_SPEFS) $(FUNC_SDC) sc
 	VIEWS=$(VIEWS_OUT) VIEW_CORNER=$* PORT_SDC=$(FUNC_SDC) PORT_TIMING=$@.part \
 	  sta -no_splash -exit scripts/view_port_timing.tcl > $(VIEWS_LOGS)/port_timing_$*.log 2>&1 || \
 	  { tail -n 25 $(VIEWS_LOGS)/port_timing_$*.log; exit 1; }
-	@if grep -E '^(Warning|Error)' $(VIEWS_LOGS)/port_timing_$*.log; then \
+	@if grep -E '^(Warning|Error)' $(VIEWS_LOGS)/port_timing_$*.log | grep -v '$(STA_WARNING_ALLOWED)'; then \
 	  echo "views: timing warnings in $(VIEWS_LOGS)/port_timing_$*.log" >&2; exit 1; fi
 	@mv $@.part $@
 
