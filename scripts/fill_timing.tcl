@@ -1,6 +1,7 @@
 # Endpoint slacks of the final layout at one corner, once with the parasitics without fill and once with them
 # (scripts/fill_parasitics.tcl), for the functional mode: setup at the slow corner, hold at the fast corner.
-# Each endpoint's slack lands in FILL_OUT/CORNER_VARIANT.tsv; scripts/fill_timing.py compares them.
+# The slack of each endpoint within 1 ns of the worst lands in FILL_OUT/CORNER_VARIANT.tsv; scripts/fill_timing.py
+# compares them.
 proc fail {message} {
   puts "fill timing: $message"
   exit 1
@@ -50,12 +51,14 @@ source $::env(FILL_SDC)
 set check [dict get $checks $corner]
 foreach variant {nofill fill} {
   read_spef [dict get $spefs $variant]
+  # Every endpoint within 1 ns of the worst one
+  set window [expr {[sta::time_sta_ui [sta::worst_slack_cmd $check]] + 1.0}]
   set worst ""
   set channel [open $out/${corner}_$variant.tsv w]
   puts $channel "endpoint\tslack_ns"
   set count 0
   foreach path [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 1.0] {
+    -slack_max $window] {
     set slack [sta::time_sta_ui [$path slack]]
     puts $channel [format "%s\t%.4f" [get_full_name [$path pin]] $slack]
     if {$worst eq "" || $slack < $worst} {
@@ -65,8 +68,8 @@ foreach variant {nofill fill} {
   }
   close $channel
   if {!$count} {
-    fail "$corner $variant: no endpoint within 1 ns of its limit"
+    fail "$corner $variant: no endpoint within 1 ns of the worst"
   }
-  puts [format "fill timing: %s %s worst %s slack %.4f ns, %d endpoints within 1 ns" $corner $variant \
+  puts [format "fill timing: %s %s worst %s slack %.4f ns, %d endpoints within 1 ns of it" $corner $variant \
     [expr {$check eq "max" ? "setup" : "hold"}] $worst $count]
 }
