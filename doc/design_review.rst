@@ -439,3 +439,48 @@ The first proposal had the same report but held ``BUSY`` only once the reset was
 The committed revision was run on the reading's bench (one tenth of the phase grid, reset cycles up to six past the end of ``BUSY``) at skews of 0, +1.0 and -0.7 ns, each ending ``20950 trials, 0 failed in 0 classes, 0 open``. The only trials it lists are those of U-4. The tree's timed test gained the checks named above and a bound on ``BUSY`` of 8 to 10 cycles without a core reset. On the release 1.4 block it ends ``cdc-timed: 167278 trials, 0 failed in 0 classes``.
 
 ``make cdc-timed-mutants`` draws 18 mutants on the filter's and the new lines. 17 are caught and one, the filter flop's reset value, is equivalent. A ``BUSY`` window of zero or one cycle is caught as a capture after ``BUSY`` fell, and not only by the bound on ``BUSY``. Three mutants on lines that the timed bench cannot reach, because each of its trials starts from ``presetn``, were run through the whole-block bench (sign-off's bench check on a copy of the tree, on the first revision, whose lines there are the same): ``DROPPED`` not cleared by a commit failed the ``reset`` and ``force_reset`` runs, ``delivered`` not cleared by a commit failed ``force_blend``, and ``STATUS`` bit 2 tied to 0 failed ``reset`` and ``force_reset``. That runner is not part of the tree.
+
+Review of the 130 MHz speed grade
+---------------------------------
+
+The plan for a 130 MHz grade (the Downdrafter-MCI architecture, section Speed grade: 130 MHz) and its locked limits came with the findings SG-1 to SG-6 (Design review of the architecture, section Review of the 130 MHz speed grade), which ask for a test or a run for each. They are restated below with what covers each here, a run of the grade's layout, whose final DEF's sha256 begins with 75f23cd2 (run r21). The plan's section Speed grade: 130 MHz describes the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - SG-1
+     - Port delays scaled with the period would take 0.40 to 0.50 ns from the chip and hide the grade's worst path, the row-stream inputs, at about +0.05 ns.
+     - serious
+     - The port delays stay at 4.35, 3.5 and 3.9 ns in the grade's limits and constraints, and ``scripts/check_grade_files.py`` fails on a scaled one. With the constraints alone the row-stream inputs missed by 0.033 ns at sign-off (``row1_sol`` into ``u_line_ctrl.u_rx_row1.state[0]``), 1150 um from the pin, where the flow's timing read +0.039 ns. The repairs after the tree keep a setup margin of 0.15 ns for the grade, and the row-stream inputs then keep more than +0.3 ns. The grade's worst setup path is the SRAM read at +0.157 ns.
+     - The grade's sign-off (slack, sdc, clocks), its hand-off figures' port budgets, and the grade file check's test, whose scaled copy fails
+   * - SG-2
+     - The reset assertion into the row-fetch clock gate enables and macro inputs would fall to about -0.40 ns at 7.69 ns, which sign-off's timer does not see.
+     - serious
+     - The flow repairs these paths against the grade's clock from the tree on, as for the 115 MHz grade. They give +0.387 ns (into ``u_vec_store.u_vec1.u_macro/A_MEN``), and the outputs +1.303 ns.
+     - ``make reset-timing GRADE=130`` on the grade's layout
+   * - SG-3
+     - Power and tap currents rise by about 13%, so the grade is not a drop-in for the chip's power plan.
+     - minor
+     - The grade has its own hand-off figures, ``doc/handoff_130.rst``, with its tap currents, and the integration notes ask the chip to check its drop and tap current density with them.
+     - ``make handoff-figures GRADE=130`` from run r21
+   * - SG-4
+     - The first plan allowed a latency of up to 30 cycles, where the interface fixes 27.
+     - minor
+     - The grade has the 115 MHz grade's RTL, so every port keeps its cycle timing, and the locked bench checks 27 cycles on every line.
+     - Sign-off's bench and gate-level runs on the grade's RTL and netlists, at 7.70 ns (run r21)
+   * - SG-5
+     - Fill was to be measured for setup only, while the grade's slack is small and fill's coupling moves hold too.
+     - minor
+     - ``make fill-timing`` fills the layout by the kit's metal fill rules and times setup at the slow and hold at the fast corner, with the fill grounded as an upper bound. The largest loss is 0.065 ns at setup and 0.015 ns at hold, against sign-off's +0.157 and +0.088 ns, and the check fails unless sign-off's slack exceeds it.
+     - ``make fill-timing GRADE=130`` on the grade's layout, and its test
+   * - SG-6
+     - At a 3.845 ns half period, ``clk`` edges leave the bench's 50 ps grid and meet ``pclk`` edges.
+     - minor
+     - The bench runs ``clk`` at 7.70 ns (``design_130.json``), within sign-off's 1% of the constraints' 7.69 ns, and power figures from it are 0.13% under those at 7.69 ns, which the grade's records say.
+     - Sign-off's bench and power checks of the grade (run r21)

@@ -126,7 +126,7 @@ The block carries no metal fill. Its final GDS has these global densities agains
      - 25.7%, 32.6%
      - 25 to 70%
 
-The chip's fill step must bring Metal2 to Metal5 over the block to the kit's global and 800 um window minimums, which the block misses without fill. The block's timing was signed off without fill, so the fill's coupling is covered only by the block's margins (setup +1.062 ns and hold +0.089 ns at sign-off, run r18), and the chip's extraction with fill must be timed again at the top.
+The chip's fill step must bring Metal2 to Metal5 over the block to the kit's global and 800 um window minimums, which the block misses without fill. The block's timing was signed off without fill, so the fill's coupling is covered only by the block's margins (setup +1.062 ns and hold +0.089 ns at sign-off, run r18). ``make fill-timing`` draws the kit's metal fill over the block as grounded metal, an upper bound on its coupling, and times the layout with the layout stages' extraction: any endpoint loses at most 0.092 ns of setup and 0.021 ns of hold, so +0.970 and +0.068 ns remain (run record "r21: the 130 MHz grade"). The chip's extraction with fill must still be timed again at the top.
 
 Supply
 ------
@@ -151,3 +151,14 @@ Test
 ----
 
 There are eight scan chains, seven in ``clk`` (``scan_in[6:0]`` to ``scan_out[6:0]``) and one in ``pclk`` (``scan_in[7]`` to ``scan_out[7]``). ``scan_en`` selects shift and opens every clock gate, and ``test_mode`` bypasses the reset synchronizers. The chain lengths are in the flow's ``scan_chains.txt`` and are checked by the scan flush simulation.
+
+130 MHz grade
+-------------
+
+The 130 MHz grade runs ``clk`` at 7.69 ns and is a drop-in for the 115 MHz grade in the chip's floorplan: the same die, pins and pin order, macro places, supply taps, clock roots and eight scan chains (``make compare-grades``, run record "r21: the 130 MHz grade"). Its port budgets are the 115 MHz grade's in ns, so the chip's paths to and from the block keep the time they had, and the block took the whole 1.01 ns that the grade removes. ``pclk``, the APB budgets, scan shift and both resets are unchanged.
+
+What the chip takes from the grade's own run, not from the 115 MHz grade's:
+
+* The hand-off figures, ``doc/handoff_130.rst``: clock insertion delays, port budgets with the block's slack on them, and the current into each supply tap. Power rises with the clock by about 14% (93.4 mW under the virus, against 81.9 mW), and the tap currents with it, to 77.8 mA into each rail and 18.9 mA at the worst tap under the virus (run record "r21: the 130 MHz grade"). The chip checks its grid's drop and the taps' current density with the grade's figures. The bench runs ``clk`` at 7.70 ns, so the grade's power figures are 0.13% under those at 7.69 ns.
+* The views, built with ``make views GRADE=130`` into ``build/flow130/views/``, with the same names as the 115 MHz grade's.
+* The fill margin. The grade's setup slack is +0.157 ns at sign-off and its hold slack +0.088 ns. With the kit's metal fill over the block, drawn as grounded metal, which loads a wire more than the floating fill of the chip's fill step, the layout stages' extraction loses at most 0.065 ns of setup and 0.015 ns of hold on any endpoint (``make fill-timing GRADE=130``). The chip's extraction with fill must still be timed at the top.

@@ -472,6 +472,45 @@ Each candidate period costs about 300 cells, so the whole accepted range stays b
 
 The specification's ``cells`` limit of 62,000 is the planned ceiling, not the estimate. It is set at twice the 31,000 on purpose, because synthesis settings alone move the count by about half, and sign-off's size check allows 1.5 times the ceiling. The estimate only sizes the first floorplan. The design's count stays well under both (27,616 cells in sign-off's count of the synthesized netlist, run r09).
 
+Speed grade: 130 MHz
+--------------------
+
+A second grade of the block runs ``clk`` at 7.69 ns for products that need more than 115 Mpixel/s (the Downdrafter-MCI architecture, section Speed grade: 130 MHz). It is the same RTL, bench, floorplan and flow. Only the functional constraints and two layout settings differ, and the chip places it where it places the 115 MHz grade: the same die, pins, macros and their orientations, supply grid, clock roots, spare cells and eight scan chains of the same lengths (``make compare-grades``). Every port delay stays in ns, since the wires and neighbours outside the pins do not get faster with the grade, so the block takes the whole 1.01 ns that the grade removes. ``pclk``, the APB budgets, scan shift and every other limit are those of the 115 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 115 MHz grade
+     - 130 MHz grade
+   * - Build
+     - ``make all``, into ``build/flow``
+     - ``make all GRADE=130``, into ``build/flow130``
+   * - Sign-off configuration and limits
+     - ``signoff/mci.toml``, ``signoff/mci.limits.toml``
+     - ``signoff/mci_130.toml``, ``signoff/mci_130.limits.toml``
+   * - Functional constraints
+     - ``constraints/mci_func.sdc``
+     - ``constraints/mci_func_130.sdc``: ``clk`` at 7.69 ns, scan port budgets of 3.076 ns (40% of the period), the ``pclk`` to ``clk`` bound at 7.69 ns
+   * - Design description (bench clock)
+     - ``design.json`` (8.70 ns)
+     - ``design_130.json`` (7.70 ns)
+   * - Layout settings
+     - ``flow/settings.tcl``
+     - the same, then ``flow/grade_130.tcl``
+
+The bench places every clock edge on a 50 ps grid so that no ``pclk`` edge meets a ``clk`` edge, so it runs ``clk`` at 7.70 ns, within sign-off's 1% of the constraints' 7.69 ns. Power figures from the bench's runs are therefore 0.13% under those at 7.69 ns. ``scripts/check_grade_files.py`` fails on any difference between the two grades' constraints, design descriptions and sign-off configurations other than those in the table.
+
+The grade's own settings follow from its first layout, which took the 115 MHz grade's flow with only the constraints changed:
+
+* The row-stream inputs, the block's worst paths at 8.70 ns, missed at sign-off by 0.033 ns (``row1_sol`` into the row 1 receiver's state register). The receiver sits at the middle macro column, whose macros it writes, about 1150 um from its pins, and the flow's extraction read that wire about 70 ps faster than sign-off's. The repairs after the clock tree keep a setup margin of 0.15 ns, which has them buffer the wire for sign-off's figure. The receivers were not moved and the RTL did not change.
+* The SRAM read path then bound. The tree builder had given the eight buffers that drive the macros' clock pins, two pins each, the cells ``sg13g2_buf_2`` to ``buf_4``, with up to 0.19 ns of slew at the pins. They take ``sg13g2_buf_16`` right after the tree is built, which lowers the slew and the arrival at the macro clock pins, and the macro's access time with them. The read registers are not clocked later than their macro.
+* The reset assertion through the clear pins into the row-fetch clock gates and macro inputs is repaired by the flow against the grade's clock from the clock tree on (``flow/reset_paths.tcl``), as for the 115 MHz grade, and ``make reset-timing GRADE=130`` holds it.
+
+The block carries no metal fill, so ``make fill-timing`` measures what the kit's metal fill takes from the grade's setup slack at the slow corner and hold slack at the fast corner, and fails unless sign-off's slack covers the largest loss of any endpoint. It draws the fill squares as grounded metal, which loads a wire more than floating fill does, so the loss it gives is an upper bound.
+
+Power, and the current into each supply tap, rise with the clock, by about 14% (run r21). The block's own drop stays far inside its limit, but the chip's grid above the taps carries the higher current, so the grade's hand-off figures (``doc/handoff_130.rst``) give its own tap currents and insertion delays.
+
 Verification
 ------------
 

@@ -195,3 +195,12 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      -
      -
      -
+   * - :doc:`r21-grade-130`
+     - 1d97a57
+     - 130 MHz grade of release 1.4, sign-off recorded and ``--release``, PASS; the 115 MHz grade's ``--release`` PASS again
+     - +0.157
+     - 0
+     - +0.088
+     - 32 edges
+     - 0
+     - 859,968
