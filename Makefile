@@ -3,21 +3,27 @@ FLOW_THREADS ?= 4
 # GRADE=130 builds the 130 MHz grade (clk at 7.69 ns) from the same RTL, floorplan and flow into build/flow130 and
 # signs it off with signoff/mci_130.toml. Only its functional constraints differ (scripts/check_grade_files.py).
 GRADE ?= 115
+# Each grade's sign-off configuration; make signoff signs off every grade.
+GRADES = 115 130
+SIGNOFF_CONFIG_115 = signoff/mci.toml
+SIGNOFF_CONFIG_130 = signoff/mci_130.toml
+SIGNOFF_FULL_115 = build/signoff-full
+SIGNOFF_FULL_130 = build/signoff-130
 ifeq ($(GRADE),115)
 BUILD ?= build/flow
 FUNC_SDC = constraints/mci_func.sdc
-SIGNOFF_CONFIG = signoff/mci.toml
+SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_115)
 GRADE_LIMITS = signoff/mci.limits.toml
-SIGNOFF_FULL = build/signoff-full
+SIGNOFF_FULL = $(SIGNOFF_FULL_115)
 GRADE_TAG =
 BENCH_PERIOD_NS = 8.7
 GRADE_SETTINGS =
 else ifeq ($(GRADE),130)
 BUILD ?= build/flow130
 FUNC_SDC = constraints/mci_func_130.sdc
-SIGNOFF_CONFIG = signoff/mci_130.toml
+SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_130)
 GRADE_LIMITS = signoff/mci_130.limits.toml
-SIGNOFF_FULL = build/signoff-130
+SIGNOFF_FULL = $(SIGNOFF_FULL_130)
 # Outputs of the grade's own checks and hand-off land beside the 115 MHz grade's, with this tag.
 GRADE_TAG = _130
 # The bench runs clk at the design description's period, on its 50 ps grid.
@@ -246,14 +252,41 @@ $(BUILD)/channel.png: $(BUILD)/final/mci.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(BUILD)/final/mci.def FLOW_PICTURE=$@ FLOW_AREA="$(CHANNEL_AREA)" \
 	  FLOW_HIGHLIGHT="*read_data*" openroad -gui -exit flow/picture.tcl > $(LOGS)/channel_picture.log 2>&1
 
-# A whole sign-off takes long. It reads no terminal, writes its log beside its folder, and waits for any other
-# sign-off on this machine to end first, so it may run as a background job.
-# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv, as a release does, and HANDOFF_RUN names
-# the run in doc/handoff.rst.
+# SIGN-OFF
+# make signoff signs off every design whose figures runs/signoff.csv records, and fails first if the record holds
+# a design that it does not sign off (scripts/check_record_names.py): the 115 MHz grade (signoff/mci.toml) and the
+# 130 MHz grade (signoff/mci_130.toml), one after the other. For each grade it builds the layout, runs sign-off,
+# and then the mutant list, the own checks, the slew report, the virus ratio, the worst paths by group, the
+# hand-off figures and the views. Then it compares the two grades' layouts. Every grade runs even when one fails,
+# and make signoff fails if any step failed. SIGNOFF_GRADES=130 signs off one grade alone.
+# SIGNOFF_FLAGS=--record writes each run's figures into runs/signoff.csv, as a release does. HANDOFF_RUN=rNN writes
+# the hand-off figures into doc/handoff.rst and doc/handoff_130.rst under that run's name; without it they land in
+# build/handoff/handoff.rst and build/handoff_130/handoff.rst.
+# A sign-off takes long. It reads no terminal, writes its log beside its folder, and waits for any other sign-off
+# from this folder to end first, so make signoff may run as a background job.
 SIGNOFF_FLAGS ?=
+SIGNOFF_GRADES ?= $(GRADES)
 
-signoff: all
-	@test -n "$(HANDOFF_RUN)" || { echo "signoff: name the run for the hand-off figures, HANDOFF_RUN=rNN" >&2; exit 2; }
+.PHONY: signoff-grade check-record-names test-record-names
+
+signoff: check-record-names
+	@status=0; for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) --no-print-directory signoff-grade GRADE=$$grade || { echo "signoff: the $$grade MHz grade failed" >&2; status=1; }; \
+	done; \
+	if [ "$(strip $(SIGNOFF_GRADES))" = "$(strip $(GRADES))" ] && [ $$status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory compare-grades || status=1; \
+	fi; \
+	$(foreach grade,$(SIGNOFF_GRADES),echo "signoff, $(grade) MHz grade: $$(tail -n 1 $(SIGNOFF_FULL_$(grade)).log 2>/dev/null \
+	  || echo no sign-off log)";) \
+	exit $$status
+
+check-record-names:
+	python3 scripts/check_record_names.py --record runs/signoff.csv $(foreach grade,$(GRADES),$(SIGNOFF_CONFIG_$(grade)))
+
+test-record-names:
+	bash tests/test_record_names.sh build/tests/record_names
+
+signoff-grade: all
 	@mkdir -p build
 	flock build/signoff.lock signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL) < /dev/null \
 	  > $(SIGNOFF_FULL).log 2>&1; \

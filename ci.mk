@@ -14,9 +14,10 @@ endif
 	@$(CI_STEP) function signoff run signoff/mci.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	@$(CI_STEP) mutant-list $(MAKE) mutant-list test-mutant-list SIGNOFF_OUT=$(CI_OUT)/function
 # The 130 MHz grade: its files against the 115 MHz grade's, the tests of the fill timing's and the layouts'
-# comparisons, and the locked bench at the grade's clock
+# comparisons, the record's names against the configurations that make signoff runs, and the locked bench at the
+# grade's clock
 	@$(CI_STEP) grade-checks sh -c 'python3 scripts/check_grade_files.py && bash tests/test_grade_files.sh && \
-	  bash tests/test_fill_timing.sh && bash tests/test_compare_grades.sh'
+	  bash tests/test_fill_timing.sh && bash tests/test_compare_grades.sh && $(MAKE) check-record-names test-record-names'
 	@$(CI_STEP) function-130 signoff run signoff/mci_130.toml --only design,bench --out $(CI_OUT)/function_130
 	@$(CI_STEP) cdc-timed $(MAKE) cdc-timed
 	@$(CI_STEP) place $(MAKE) place

@@ -1,9 +1,10 @@
 # HAND-OFF FIGURES
 # Clock insertion, port budgets, tap currents, drop share and decoupling of the final layout, from sign-off's
 # results on it, written into doc/handoff.rst under the name of the run (make handoff-figures HANDOFF_RUN=r14).
+# With no run named, they are written into the build folder as run "unnamed", and the committed document stays.
 HANDOFF_RUN ?=
 HANDOFF = build/handoff$(GRADE_TAG)
-HANDOFF_DOC ?= doc/handoff$(GRADE_TAG).rst
+HANDOFF_DOC ?= $(if $(HANDOFF_RUN),doc/handoff$(GRADE_TAG).rst,$(HANDOFF)/handoff.rst)
 HANDOFF_TITLE ?= Hand-off figures$(if $(GRADE_TAG), of the $(GRADE) MHz grade)
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_THREADS ?= 4
@@ -27,8 +28,7 @@ HANDOFF_IR = $(HANDOFF)/ir/virus/ir_report.txt $(HANDOFF)/ir/workload/ir_report.
 .PHONY: handoff-figures test-handoff-figures
 
 handoff-figures: $(HANDOFF_SESSIONS) $(HANDOFF_IR) scripts/handoff_figures.py scripts/pin_order.py
-	@test -n "$(HANDOFF_RUN)" || { echo "handoff figures: name the run, HANDOFF_RUN=rNN" >&2; exit 2; }
-	python3 scripts/handoff_figures.py --run $(HANDOFF_RUN) --def $(BUILD)/final/mci.def --signoff $(HANDOFF_SIGNOFF) \
+	python3 scripts/handoff_figures.py --run $(or $(HANDOFF_RUN),unnamed) --def $(BUILD)/final/mci.def --signoff $(HANDOFF_SIGNOFF) \
 	  --timing $(HANDOFF)/timing --virus $(HANDOFF)/ir/virus --workload $(HANDOFF)/ir/workload \
 	  --limits $(GRADE_LIMITS) --config $(HANDOFF_CONFIG) \
 	  --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \

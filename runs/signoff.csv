@@ -39,23 +39,3 @@ mci_130,setup_slack_ns,0.156575
 mci_130,synth_cells,27828
 mci_130,timed_endpoints,32995
 mci_130,wire_length_um,3.46059e+06
-mci_eco,bench_active_end_ns,123570
-mci_eco,bench_active_start_ns,111686
-mci_eco,bench_first_pixel_cycles,27
-mci_eco,bench_first_pixel_spread_cycles,0
-mci_eco,bench_pixels_per_kcycle,1000
-mci_eco,bench_sram_reads_per_kcycle,2362
-mci_eco,cell_area_um2,846263
-mci_eco,core_area_um2,5.17563e+06
-mci_eco,die_area_um2,5.2882e+06
-mci_eco,excepted_endpoints,688
-mci_eco,exceptions,14
-mci_eco,first_pixel_cycles_between_runs,0
-mci_eco,hold_slack_ns,0.078621
-mci_eco,max_delays_ns,68.7
-mci_eco,period_ns,8.7
-mci_eco,power_mw,83.0827
-mci_eco,setup_slack_ns,1.0316
-mci_eco,synth_cells,27809
-mci_eco,timed_endpoints,32957
-mci_eco,wire_length_um,3.42978e+06
