@@ -40,7 +40,7 @@ configs="signoff/mci.toml signoff/mci_130.toml"
 start_case good
 check good pass "2 of 2 recorded names" $configs
 
-# Figures of a design that no configuration of make signoff has, as release 1.3's ECO rows once were
+# Figures of a design that no configuration of make signoff has, such as release 1.3's ECO (mci_eco)
 start_case foreign_name
 printf 'mci_eco,setup_slack_ns,1.0\n' >> "$out/foreign_name/signoff.csv"
 check foreign_name fail "FAIL mci_eco: 1 figures" $configs
