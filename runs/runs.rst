@@ -204,3 +204,12 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 32 edges
      - 0
      - 859,968
+   * - :doc:`r22-make-signoff`
+     - 575253b
+     - ``make signoff`` with no arguments in a fresh clone: both grades' layouts as before, SIGNOFF PASS for each, every step after it passed
+     - +1.062; +0.157
+     - 0; 0
+     - +0.089; +0.088
+     - 22; 32 edges
+     - 0; 0
+     - 856,743; 859,968
