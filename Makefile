@@ -424,7 +424,23 @@ $(BUILD)/spares.txt: $(BUILD)/final/mci.def $(BUILD)/detail_place.def scripts/li
 	@mv $@.part $@
 	@sed -n '/^type /,$$p' $@
 
-own-checks: check-floorplan clock-report clock-ports signoff-clock-drop reset-timing reset-x scan-flush read-registers spares
+# TOPMETAL2 SPACE BESIDE WIDE LINES
+# The deck that sign-off runs as the project's own (decks.own), here on the final GDS alone: any marker fails.
+.PHONY: topmetal2-space test-topmetal2-space
+$(BUILD)/final/topmetal2_space.txt: $(BUILD)/final/mci.gds rules/topmetal2_wide_space.drc scripts/drc_markers.py
+	klayout -b -r rules/topmetal2_wide_space.drc -rd input=$(abspath $<) -rd top_cell=mci \
+	  -rd report=$(abspath $(BUILD)/final/topmetal2_space.lyrdb) > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	python3 scripts/drc_markers.py $(BUILD)/final/topmetal2_space.lyrdb > $@.part || { cat $@.part; exit 1; }
+	@mv $@.part $@
+	@cat $@
+
+topmetal2-space: $(BUILD)/final/topmetal2_space.txt
+
+test-topmetal2-space:
+	bash tests/test_topmetal2_space.sh build/tests/topmetal2_space
+
+own-checks: check-floorplan clock-report clock-ports signoff-clock-drop reset-timing reset-x scan-flush read-registers spares \
+  topmetal2-space
 
 include tools/equivalence.mk
 include ci.mk

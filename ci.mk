@@ -26,9 +26,10 @@ endif
 # The layout checks among the flow's own tests read the clock tree database.
 	@$(CI_STEP) clock-tree $(MAKE) cts
 	@$(CI_STEP) flow-checks $(MAKE) test-flow check-floorplan
-# The routed layout, the ECO stage's refusals on it, and the spare and scan rules of the final netlist
+# The routed layout, the ECO stage's refusals on it, and the spare and scan rules of the final netlist and the
+# TopMetal2 space beside wide lines in the final GDS
 	@$(CI_STEP) final $(MAKE) final test-eco-patch
-	@$(CI_STEP) final-checks $(MAKE) spares test-scan-chains
+	@$(CI_STEP) final-checks $(MAKE) spares test-scan-chains topmetal2-space test-topmetal2-space
 	@awk -F '\t' '{ total += $$2; printf "%-12s %6d s\n", $$1, $$2 } END { printf "%-12s %6d s\n", "total", total }' \
 	  $(CI_OUT)/times.tsv
 	@echo "ci: $$(wc -l < $(CI_OUT)/times.tsv) passed, 0 failed"

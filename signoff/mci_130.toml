@@ -108,6 +108,13 @@ reason = "the status snapshot is held while the status request and acknowledge a
 from_ns = "active_start_ns"
 to_ns = "active_end_ns"
 
+# DECKS
+# The kit's rule TM2.bR (SG13G2 Layout Rules, section 5.25): beside a TopMetal2 line wider than 5.0 um, over a run
+# of more than 50.0 um, the space is 5.0 um. Sign-off's run of the kit's deck passed a layout that broke it 13 times,
+# so the rule runs here as the project's own deck; rules/topmetal2_wide_space.drc says how.
+[decks]
+own = ["rules/topmetal2_wide_space.drc"]
+
 # OUTLINE
 # Frozen with the RTL at commit 533fcd1: the specification's 1.6:1 and 52% give this die for that netlist.
 [[goal]]
