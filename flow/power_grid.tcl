@@ -23,8 +23,15 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width_vertical -pitch $
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width_horizontal -pitch $strap_pitch_horizontal \
   -offset [expr {$strap_pitch_horizontal / 4.0}]
 
-# The channels hold most of the clock buffers, so their TopMetal2 straps are denser.
+# The channels hold most of the clock buffers, so their TopMetal2 straps are denser: one channel strap lies midway
+# between each two core straps inside a channel. The core straps lie a quarter pitch apart, from a quarter pitch
+# above the core's edge.
 set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set strap_step [expr {$strap_pitch_horizontal / 2.0}]
+if {$strap_step / 2.0 - ($strap_width_horizontal + $strap_width_channel) / 2.0 < 5.0} {
+  error "power grid: a channel strap midway between core straps would lie under 5.0 um from them"
+}
 set channels {}
 foreach frame {u_fetch_prev u_fetch_next} {
   set edges {}
@@ -41,9 +48,25 @@ foreach frame {u_fetch_prev u_fetch_next} {
 }
 foreach channel $channels {
   lassign $channel bottom top
-  set count [expr {int(($top - $bottom) / ($strap_pitch_channel * $dbu))}]
-  add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width_channel -pitch $strap_pitch_channel \
-    -offset [expr {($bottom - [$core yMin]) / double($dbu) + $strap_pitch_channel / 2.0}] -number_of_straps $count
+  # Offsets from the core's edge of the lowest and the highest midway line that hold a whole strap in the channel
+  set low [expr {($bottom / double($dbu) - $core_bottom) + $strap_width_channel / 2.0}]
+  set high [expr {($top / double($dbu) - $core_bottom) - $strap_width_channel / 2.0}]
+  set first [expr {ceil($low / $strap_step) * $strap_step}]
+  set last [expr {floor($high / $strap_step) * $strap_step}]
+  set count [expr {int(round(($last - $first) / $strap_step)) + 1}]
+  if {$count < 1} {
+    error "power grid: no channel strap fits between y = [expr {$bottom / double($dbu)}] and [expr {$top / double($dbu)}] um"
+  }
+  # A stripe's strap count counts pairs, so each net's straps are laid apart, every other midway line.
+  foreach net_name {VDD VSS} start [list $first [expr {$first + $strap_step}]] \
+    number [list [expr {($count + 1) / 2}] [expr {$count / 2}]] {
+    if {$number > 0} {
+      add_pdn_stripe -grid core -layer TopMetal2 -nets $net_name -width $strap_width_channel \
+        -pitch $strap_pitch_horizontal -offset $start -number_of_straps $number
+    }
+  }
+  puts [format "power grid: %d channel straps from y = %.2f to %.2f um" $count [expr {$core_bottom + $first}] \
+    [expr {$core_bottom + $last}]]
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

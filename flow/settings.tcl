@@ -39,10 +39,12 @@ set strap_width_vertical 5.0
 set strap_pitch_vertical 37.8
 set strap_width_horizontal 14.0
 set strap_pitch_horizontal 100.0
-set strap_width_channel 10.0
-set strap_pitch_channel 50.0
-set trunk_width 30.0
-set trunk_spacing 4.0
+# TopMetal2 lines wider than 5.0 um keep at least 5.0 um apart where they run side by side for over 50.0 um (the
+# kit's TM2.bR, SG13G2 Layout Rules, section 5.25). A channel strap lies midway between two core straps, 8 um from
+# each. The two trunks of a tap pair lie 6 um apart, 28 um wide, and each tap keeps its center of release 1.4.
+set strap_width_channel 20.0
+set trunk_width 28.0
+set trunk_spacing 6.0
 set trunk_depth 300.0
 set tap_depth 8.0
 
