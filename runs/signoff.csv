@@ -5,7 +5,7 @@ mci,bench_first_pixel_cycles,27
 mci,bench_first_pixel_spread_cycles,0
 mci,bench_pixels_per_kcycle,1000
 mci,bench_sram_reads_per_kcycle,2362
-mci,cell_area_um2,856743
+mci,cell_area_um2,856772
 mci,core_area_um2,5.17563e+06
 mci,die_area_um2,5.2882e+06
 mci,excepted_endpoints,692
@@ -14,11 +14,11 @@ mci,first_pixel_cycles_between_runs,0
 mci,hold_slack_ns,0.08879
 mci,max_delays_ns,68.7
 mci,period_ns,8.7
-mci,power_mw,81.8816
-mci,setup_slack_ns,1.06211
+mci,power_mw,81.8835
+mci,setup_slack_ns,1.06073
 mci,synth_cells,27801
 mci,timed_endpoints,32995
-mci,wire_length_um,3.44459e+06
+mci,wire_length_um,3.44463e+06
 mci_130,bench_active_end_ns,109683
 mci_130,bench_active_start_ns,99164.4
 mci_130,bench_first_pixel_cycles,27
