@@ -25,17 +25,17 @@ mci_130,bench_first_pixel_cycles,27
 mci_130,bench_first_pixel_spread_cycles,0
 mci_130,bench_pixels_per_kcycle,1000
 mci_130,bench_sram_reads_per_kcycle,2362
-mci_130,cell_area_um2,859968
+mci_130,cell_area_um2,859987
 mci_130,core_area_um2,5.17563e+06
 mci_130,die_area_um2,5.2882e+06
 mci_130,excepted_endpoints,692
 mci_130,exceptions,14
 mci_130,first_pixel_cycles_between_runs,0
-mci_130,hold_slack_ns,0.08814
+mci_130,hold_slack_ns,0.088157
 mci_130,max_delays_ns,67.69
 mci_130,period_ns,7.69
-mci_130,power_mw,93.4325
-mci_130,setup_slack_ns,0.156575
+mci_130,power_mw,93.4352
+mci_130,setup_slack_ns,0.156109
 mci_130,synth_cells,27828
 mci_130,timed_endpoints,32995
-mci_130,wire_length_um,3.46059e+06
+mci_130,wire_length_um,3.46062e+06
