@@ -360,7 +360,7 @@ The RTL was frozen at commit 533fcd1 and changed once since, at commit 16cebbb, 
 Power grid
 ~~~~~~~~~~
 
-Signals route on Metal1 to Metal5. The grid has Metal1 followpins, Metal5 stripes over the macros to their Metal4 supply pins, TopMetal1 straps and TopMetal2 for power only. Supply enters at five TopMetal2 taps per rail: three on the north edge (x = W/6, W/2, 5W/6) and two on the south edge (x = W/4, 3W/4), each VDD tap beside its VSS tap. These are the block's only supply pins.
+Signals route on Metal1 to Metal5. The grid has Metal1 followpins, Metal5 stripes over the macros to their Metal4 supply pins, TopMetal1 straps and TopMetal2 for power only. Supply enters at five TopMetal2 taps per rail: three on the north edge (x = W/6, W/2, 5W/6) and two on the south edge (x = W/4, 3W/4), each VDD tap beside its VSS tap. These are the block's only supply pins. TopMetal2 lines wider than 5 um keep 5 um apart wherever they run side by side for more than 50 um (the kit's TM2.bR, SG13G2 Layout Rules, section 5.25): each channel's extra straps lie midway between the core straps, and the two trunks of a tap pair lie 6 um apart.
 
 The limit is 2% (24 mV) per rail at 1.25 times the power-virus power, so 1.6% at the virus's own power, and 1.2% at clock buffers. Each channel holds over 1,100 flops and about 140 leaf clock buffers that cannot leave it, so the channel grid is sized for the clock-buffer limit from the first grid.
 

@@ -1,7 +1,7 @@
 r21: the 130 MHz grade
 ======================
 
-The specification's 130 MHz speed grade, built from release 1.4's RTL, floorplan and flow with ``clk`` at 7.69 ns (the plan, section Speed grade: 130 MHz). Layout commit 53a57d3, figures commit 1d97a57, final DEF sha256 75f23cd2f6785330. The 115 MHz grade (release 1.4) is unchanged: with the grade's changes in the tree, ``make all`` still builds its final DEF e01c903be9511a29. The picture is ``runs/layout-130.png``.
+The specification's 130 MHz speed grade, built from release 1.4's RTL, floorplan and flow with ``clk`` at 7.69 ns (the plan, section Speed grade: 130 MHz). Layout commit 53a57d3, figures commit 1d97a57, final DEF sha256 75f23cd2f6785330. The 115 MHz grade (release 1.4) is unchanged: with the grade's changes in the tree, ``make all`` still builds its final DEF e01c903be9511a29. The picture ``runs/layout-130.png`` was this layout's until run r23 drew release 1.5's there.
 
 Layouts
 -------

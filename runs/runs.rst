@@ -213,3 +213,12 @@ One row for each run that decided something. WNS and TNS are setup at the slow c
      - 22; 32 edges
      - 0; 0
      - 856,743; 859,968
+   * - :doc:`r23-topmetal2-grid`
+     - ccfd83d
+     - release 1.5: the TopMetal2 grid drawn again to the kit's TM2.bR, which release 1.4 broke 13 times; sign-off recorded and ``--release``, SIGNOFF PASS in both grades
+     - +1.061; +0.156
+     - 0; 0
+     - +0.089; +0.088
+     - 22; 32 edges
+     - 0; 0
+     - 856,772; 859,987
