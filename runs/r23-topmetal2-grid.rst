@@ -111,7 +111,7 @@ The runs
 
 The fill timing, reading the recorded run's ``report.json``, and the pictures ``runs/layout.png`` and ``runs/layout-130.png`` (``make layout-picture``) were made in the working tree from the same final DEFs; every other step ran in the clones. The check lines are in ``runs/excerpts/r23-topmetal2-grid.txt``.
 
-CI (``.ci/run`` in a fresh clone of ccfd83d, with an empty HOME and a bare environment) passed 13 of 13 steps in 546 s; its ``final-checks`` step gave no TopMetal2 marker on the final GDS and 21 of 21 in the deck's test.
+CI (``.ci/run`` in a fresh clone, with an empty HOME and a bare environment) passed 13 of 13 steps on ccfd83d in 546 s and on 29c0825, which holds this record, in 618 s; in both, its ``final-checks`` step gave no TopMetal2 marker on the final GDS and 21 of 21 in the deck's test.
 
 What was not done
 -----------------
